@@ -1,0 +1,190 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their fixes
+.. ============================================================================
+
+=============================
+Pontedera-MCS design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it
+step by step, first for ordinary operation (O), limits and mode changes (L)
+and budgets (B), and then in a second pass (R). Each finding's fix is part of
+the specification, and table 1 gives the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - O1
+     - serious
+     - A write beat and a granted write's read at G+1 meet on the single port
+       of the 64x256. With alternating grants to one pair this happens on
+       every other write, and the beat is lost or stale data reaches the port.
+     - The read always has the port. The beat waits one edge in a holding
+       register, and data-ready is set only once the beat is in the array.
+     - writes, with an assertion that no beat is dropped
+   * - O2
+     - serious
+     - With bank timers alone, a write row hit issued two cycles after a read
+       in another bank breaks read-to-write turnaround, and two ACT two
+       cycles apart break the activate spacing and the four-activate window.
+     - Sub-channel timers join eligibility, and the nominee's effect on them
+       is forwarded into the pick.
+     - DFI protocol checker in all runs, mixed
+   * - O3
+     - serious
+     - Write W1 in entry 5 issues as read R2 to the same sector enqueues
+       with pointer 5, and write W3 then reuses entry 5 behind R2. R2 and W3
+       wait for each other forever.
+     - A predecessor counts as issued once its entry is empty or younger than
+       the waiting entry.
+     - mixed, and the pair-loop model of ``make model``
+   * - O4
+     - minor
+     - A flagged read loses its slot between the metadata read and the data
+       read, or an older entry precharges the bank while a flagged write
+       waits, and the data misses the row-open window.
+     - The entry stays nominated with its flag cleared, and its bank takes no
+       precharge until the data command.
+     - misses, with an assertion that no PRE reaches the bank in between
+   * - O5
+     - minor
+     - A fill finds no free cycle on the single-port metadata macros under
+       one lookup a cycle.
+     - Each fill takes one lookup slot, with ``fab_req_ready`` low for one
+       cycle, and lookups compare against fills not yet written.
+     - misses, workload
+   * - L1
+     - serious
+     - BIST started in the drained part of a switch still runs when the
+       switch releases traffic, and the metadata cache keeps March patterns
+       as valid lines.
+     - A test freeze held while any controller is busy, BIST only with an
+       empty miss table, no switch during BIST, and the metadata valid bits
+       cleared after each run.
+     - bist
+   * - L2
+     - serious
+     - A core reset in mid-traffic leaves a WR on the DFI port without its
+       data, drops read reports, and leaves DRAM rows open while the bank
+       machines restart idle.
+     - Equal reset depth at all levels, the write-data and completion
+       pipelines reset four cycles later, and the block stays frozen until
+       the DFI handshake and PREA.
+     - core_reset
+   * - L3
+     - serious
+     - A 16-cycle core reset begins and ends before the ring side sees it. The
+       stale request completes, and its late acknowledge ends the next access
+       with wrong data.
+     - After reset the core side answers a request found raised with an
+       error acknowledge and does not execute it.
+     - core_reset
+   * - L4
+     - serious
+     - With a registered ``fab_req_ready``, four requests are in flight when
+       the last miss-table entry goes, and their metadata reads are lost.
+     - 12 entries with ready low at 4 free, and the same margin for credits
+       and fill slots.
+     - misses, with an assertion that the table never overflows
+   * - L5
+     - serious
+     - Under back-to-back writes some accepted write always lacks its second
+       beat, and a freeze that closes both ports waits forever.
+     - ``fab_req_ready`` falls at once, and ``fab_wdat_ready`` once the
+       accepted writes have both beats.
+     - fsp
+   * - L6
+     - serious
+     - Case analysis on BIST registers inside the partitions has no object at
+       the top, which times the partitions by their Liberty, so the top's
+       bist mode equals func.
+     - ``bist_mode`` is a top register driving a port of each partition and
+       is held by case analysis at each level.
+     - early sign-off and flat timing in bist mode at each level
+   * - B1
+     - serious
+     - A full 64 by 64 age matrix and the write-path registers give about
+       7,200 flops, which do not fit 112 by 90 um at 52%, and a 560 um die
+       does not close.
+     - The age matrix is a triangle of 2,016 flops, and the partition widths
+       are derived from the first synthesis (about 120 um, die about 592 by
+       117 um).
+     - first-synthesis counts per level, floorplan check at placement
+   * - B2
+     - minor
+     - 13 chains of 400 hold 5,200 flops, fewer than the queue scheduler has,
+       and the added scan wires crowd the north strip.
+     - The chain count follows the flop count (20 for mcs_qsched), and its
+       scan pins and chains move to the south edge and strip.
+     - floorplan check of chains, global-route congestion map of the top
+   * - B3
+     - minor
+     - With one source point at a bump, the top's drop is estimated at 2.3%,
+       above its 2% share.
+     - The bump sources are the M9 straps under each 16 um pad. The 2% and
+       1% split stands until the first IR run, and the 3% total is not raised.
+     - IR analysis of the top and of each partition
+   * - R1
+     - serious
+     - A write that misses the metadata cache has its metadata read granted
+       at G and, kept as the nominee, is granted again at G+2, long before
+       the read-to-write time. Read and write data can meet on the DQ pins.
+     - The nomination's valid stays low until the bank and sub-channel timers
+       accept the data command.
+     - misses, the DFI protocol checker, and the pair-loop model
+   * - R2
+     - serious
+     - No unit issues REF. The DRAM loses data under long traffic or in a
+       long freeze, while short simulations with a memory model that does not
+       decay pass.
+     - A refresh timer per sub-channel closes the banks first and nominates
+       REF through the allocator, and it keeps running in freezes.
+     - refresh
+   * - R3
+     - serious
+     - After a core reset the sequencer starts by itself. With a fast PHY it
+       releases traffic before a timing set can be written, and the active set
+       can no longer be written.
+     - The CTRL.START bit, and a quiet time of 1,024 cycles after the reset
+       before the release.
+     - start
+   * - R4
+     - serious
+     - BIST_MODE left at 1 after a run, or set in live traffic, keeps the
+       64x256 on its collar. A write beat is not stored, and correct check
+       bits go out on stale data.
+     - BIST_MODE is writable only in a drained test freeze with no run busy,
+       and the freeze holds until BIST_MODE is 0.
+     - bist
+   * - R5
+     - serious
+     - A fill for a metadata read issued before a core reset arrives after
+       the reset, when a new miss has taken the same miss-table index, and
+       stores the wrong metadata as valid.
+     - The read-return block fills within 512 cycles, and each fill in the
+       1,024 cycles after a core reset is discarded.
+     - core_reset
+   * - R6
+     - serious
+     - A continuous stream of row-hit reads keeps restarting the read-to-write
+       timer, and the oldest entry, a write with its data in, waits for as
+       long as the stream lasts.
+     - An age limit (AGE register), after which only the oldest entry is
+       served until it has issued.
+     - refresh
+
+The runs are those of the testbench in the specification, section 10.2. The
+review also worked through the sector split and pair interleave, the
+lane and port widths, one read a cycle on row hits, the two-cycle loop in both
+modes, the completion report at G+1, the write data at G+4, the ring-only
+reset, the BIST length, the front-end and top areas, the south-edge pin count
+and the channel widths, and found them sound.

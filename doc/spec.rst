@@ -1,0 +1,1092 @@
+.. ============================================================================
+.. spec.rst : specification of the LPDDR6 sub-channel scheduler
+.. ============================================================================
+
+==============================
+Pontedera-MCS specification
+==============================
+
+1 Design
+========
+
+Pontedera-MCS is the LPDDR6 sub-channel scheduler of a phone SoC. It accepts
+64-byte requests from the fabric, splits each request into two 32-byte sectors
+for two of its four 12-bit sub-channels, schedules the sectors per bank with
+row hits first, and drives a DFI-style command port and a 288-bit write-data
+port for each sub-channel. It is built in ASAP7 for a 900 MHz core clock from
+two hardened partitions and a top level. The SoC carries two instances of the
+block, each serving two LPDDR6 channels.
+
+What is seen at the ports and in the registers is given in the interface
+specification. This document describes how the block is built to meet it and
+how it is placed, clocked, tested and verified.
+
+1.1 Levels and partitions
+-------------------------
+
+The design has three levels, and each has a sign-off configuration under
+its level name. Table 1 lists them with the cell counts planned before the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros (wrapper instance, wrapper, macro)
+   * - mcs_top
+     - the block
+     - 11,000 own
+     - none
+   * - mcs_frontend
+     - u_frontend
+     - 18,000
+     - u_meta_data_ram (mcs_ram_256x64, fakeram_256x64), u_meta_tag_ram
+       (mcs_ram_256x32, fakeram7_256x32)
+   * - mcs_qsched
+     - u_qsched0 to u_qsched3
+     - 22,000 each
+     - u_payload_rf (mcs_rf_64x64, fakeregfile_64x64), u_wdata_ram
+       (mcs_ram_64x256, fakeram7_64x256)
+
+The block thus holds about 117,000 placed cells, 51,000 of them unique, and
+ten SRAMs. Queue scheduler u_qsched\ *n* serves sub-channel *n*.
+
+The size of mcs_qsched is set by its localparam QUEUE_DEPTH, the number of
+queue entries. It is planned at 64, and 48 to 64 meet the requirements. It is
+fixed once after the first synthesis and is not overridden at
+instantiation. The SRAMs stay 64 words deep for any value.
+
+1.2 Data flow
+-------------
+
+Requests enter at the fabric port registers in the top's north strip and pass
+to the front end, which looks up the metadata cache and splits each request
+into sectors. The sectors cross the north strip on a broadcast bus to the four
+queue schedulers. Each queue scheduler keeps its sectors in bank queues,
+nominates one command at a time to the allocator of its pair in the south
+strip, and on a grant reads the write data, encodes it and hands it to the
+top's DFI write-data register. Read reports go north to the top's
+read-completion registers, and metadata fills return from the SoC's
+read-return block to the front end. Table 2 follows a request through the
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Stage
+     - Level
+     - Work
+   * - Fabric port
+     - mcs_top
+     - command and write beats registered at the north edge
+   * - Lookup and split
+     - mcs_frontend
+     - metadata lookup, miss-table allocation, sector split, credit check
+   * - Sector bus
+     - mcs_top
+     - north-strip wires to the queue schedulers, no register
+   * - Enqueue
+     - mcs_qsched
+     - entry fields into flops, payload into the 64x64, write beat into the 64x256
+   * - Pick and nominate
+     - mcs_qsched
+     - eligible entries, oldest row hit, nominee register
+   * - Grant
+     - mcs_top
+     - pair allocator, DFI command register
+   * - Write data
+     - mcs_qsched, mcs_top
+     - 64x256 read, check bits, DFI write-data register
+   * - Read report
+     - mcs_qsched, mcs_top
+     - completion lane, rdc_* register
+
+2 Pipeline
+==========
+
+2.1 Front end
+-------------
+
+The front end takes one request a cycle from the fabric port registers. Each
+64-byte request gives two sectors. Byte address bit 6 selects the pair and bit
+5 the sub-channel within it, so a sector goes to sub-channel
+2 × bit 6 + bit 5. The two sectors of a line therefore go to the
+two sub-channels of one pair, and consecutive lines alternate between the
+pairs. The address map is in the interface specification, section 2.2. A write
+request takes its two beats from ``fab_wdat_*`` in acceptance order, one beat
+for each sector.
+
+Sectors leave on a broadcast bus with a valid bit for each sub-channel. The bus
+has two 48-bit sector-command lanes, one for the even and one for the odd
+sub-channels, and one 256-bit write-data lane. Flow control is by credits. The
+front end holds one credit for each queue entry of each sub-channel and gets it
+back when that entry issues its data command. The bus therefore needs no ready
+signal, and its wires cross the north strip without a register.
+
+Because ``fab_req_ready`` is a registered output, the requests already in the
+lookup stages and the top's port register still arrive after it falls. Each
+resource that can stop the front end lowers ``fab_req_ready`` while it has no
+more room than those requests need. These resources are the 12-entry miss
+table, the front end's sector queue and the credits of each sub-channel. A
+fill waiting to be written lowers it for one cycle to free a lookup slot
+(section 2.2).
+
+2.2 Metadata cache and miss table
+---------------------------------
+
+The metadata cache is direct-mapped with 256 sets. A set holds one 64-bit
+metadata word, which carries the allocation tags of 16 lines, in the 256x64
+macro, and the address tag of that word in the 256x32 macro. Every request
+looks up both macros in one cycle. The valid bits are flops, cleared by reset
+and at the end of each BIST run.
+
+A lookup that misses allocates one of 12 miss-table entries and sets the
+metadata flag on the sector whose sub-channel holds the line's metadata column
+(interface specification, section 2.3). That queue scheduler issues the
+metadata read in the same row-open window as the sector's data command
+(section 2.5). The line's data reads report unchecked. A second miss to a line
+whose entry is still waiting issues no second metadata read.
+
+The read-return block sends the metadata word back on ``rdc_fill_*`` with the
+miss-table index from the read's report, within 512 cycles of that report.
+Fills are taken in any state, frozen too, and are held in their miss-table
+entry until written. Writing a fill takes one lookup slot of both macros. A
+lookup compares its line against the fills held but not yet written. A lookup
+in the fill's cycle or later therefore sees the filled tag. A fill whose index is
+not waiting is discarded, and so is any fill in the first 1,024 cycles after a
+core reset (section 4.1).
+
+2.3 Queue scheduler
+-------------------
+
+Each queue scheduler keeps QUEUE_DEPTH entries. An entry holds in flops its
+bank, row, column, type, metadata flag, data-ready bit, row-hit bit and a
+pointer to its same-sector predecessor. The payload (the request ID and the
+rest of the command) lies in the two-port 64x64 and the write data in the
+64x256, both addressed by entry index. Age order is the upper triangle of a
+QUEUE_DEPTH by QUEUE_DEPTH matrix, which takes
+QUEUE_DEPTH × (QUEUE_DEPTH − 1) / 2 flops, 2,016 at 64 entries.
+
+At enqueue the predecessor pointer is set to the youngest valid entry for the
+same 32-byte sector. A predecessor counts as issued once its entry is empty or
+younger than the waiting entry. A reused entry index then cannot block the
+entry that pointed to its former occupant.
+
+An entry is eligible when its data is in, its predecessor has issued, and both
+its bank and its sub-channel accept the command it needs. Sixteen bank
+machines (idle, activating, open, precharging) hold the bank timers. The
+sub-channel timers hold the read-to-write and write-to-read turnaround, the
+activate spacing and the four-activate window. Both take their values from the
+active timing set, which ``fsp_sel`` from the top selects out of two register
+sets. When a bank opens a row, each entry of that bank compares its row once
+and updates its row-hit bit.
+
+The pick takes the oldest eligible row hit, else the ACT or PRE of the oldest
+eligible entry. The predecessor pointers keep requests to one 32-byte sector in
+arrival order, and other requests may be reordered. Refresh (section 4.2) and the age limit
+(section 4.3) change this order.
+
+A write beat is written into the 64x256 on the edge after it arrives. When a
+granted write's read (section 2.6) takes that edge, the beat waits in a
+one-entry holding register and is written on the next edge. The entry's
+data-ready bit is set only once the beat is in the array. One register is
+enough, because a queue scheduler receives at most one beat and starts at most
+one read in any two cycles.
+
+2.4 Command loop
+----------------
+
+Each queue scheduler presents one nomination at a time to the allocator of its
+pair, and the loop between them takes two cycles. Table 3 follows one
+nomination through the loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Queue scheduler
+     - Allocator in the top
+   * - n
+     - nominee register loaded, ``nom_valid`` high
+     - \
+   * - n+1 (G)
+     - the pick runs on the state registered at n+1, with the nominee masked
+       out and its effects on its bank and on the sub-channel timers forwarded
+     - grant registered, granted command registered into the DFI command
+       register
+   * - n+2
+     - if granted, the nominee register takes that pick and the bank state,
+       timers and entry take the granted command's effects, otherwise the
+       nominee is kept
+     - the same sub-channel is not granted at this edge
+
+A nomination stays valid until it is granted. It also stays legal, because
+no command of another sub-channel changes its bank and timer state. The grant
+arrives late in its cycle and drives only the final select between the pick
+and the kept nominee, and the update enables.
+
+Since a sub-channel is not granted in the cycle after a grant, it issues at
+most one command in two cycles, and on row hits it issues once in two cycles.
+The two sub-channels of a pair form one LPDDR6 channel. In efficiency mode both sub-channels of a pair share the even sub-channel's
+command port, which then carries the target sub-channel, and together they fill
+all the slots. In standard mode each sub-channel drives its port in its
+window of alternate cycles. When both sub-channels of a pair nominate, each gets
+half the slots. The mode changes only while the block is frozen.
+
+2.5 Metadata reads
+------------------
+
+A sector with the metadata flag issues two column commands in one row-open
+window, the metadata read first. When the metadata read is granted, the entry
+stays in the nominee register with its flag cleared, and the nomination's
+valid stays low until the bank and sub-channel timers accept the data command.
+A write that follows its metadata read therefore waits out the
+read-to-write turnaround. Until the data command is granted, the bank takes no
+precharge and the sub-channel no refresh. The data command thus finds the row
+still open.
+
+2.6 Write path and read completion
+----------------------------------
+
+Write data must reach the PHY port within six cycles of the grant. Table 4
+gives the path from the grant at edge G.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Level
+     - Step
+   * - G
+     - mcs_top
+     - grant registered, WR registered into the DFI command register
+   * - G+1
+     - mcs_qsched
+     - 64x256 read launched through the collar's input select, with the
+       address known since the nomination
+   * - G+2
+     - mcs_qsched
+     - read data registered
+   * - G+3
+     - mcs_qsched
+     - four (72,64) SEC-DED codes give the 32 check bits, registered at the
+       south edge
+   * - G+4
+     - mcs_top
+     - DFI write-data register, data on the port
+
+Write data thus appears on the DFI port four cycles after its command, and G+5
+and G+6 are spare. The read at G+1 always has the 64x256's single port, which
+is why a colliding write beat waits (section 2.3).
+
+A granted read reports its ID, sector and kind on the partition's completion
+lane at G+1, and the top registers the report onto ``rdc_*`` at G+2, two cycles
+after the command appeared on the DFI port. The lane has no back-pressure.
+
+2.7 Top
+-------
+
+The top holds the fabric, read-completion and DFI port registers, and each
+data port of the block is registered there. One allocator for each
+pair sits in the south strip between the pair's two instances. It grants one
+command slot a cycle and loads the DFI command registers.
+
+The frequency-set sequencer freezes and drains the block, closes the banks,
+runs the DFI handshake and releases traffic (section 4.4). It also runs the
+start after reset and the test freeze.
+
+The register-ring node decodes ring flits for its ``ring_node_id`` and passes
+all others on. Its accesses cross into the clk domain by a request and
+acknowledge handshake through mcs_sync. The address and data are held steady
+from the raise of the request until the acknowledge returns and cross without
+a synchronizer. Partition registers are reached over a 44-bit core-domain
+configuration chain that is registered at each hop.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed in table 5. They are asynchronous to each
+other. The partitions have clk alone.
+
+=========== ================ ========== ======================================
+Clock       func and bist    shift      Used in
+=========== ================ ========== ======================================
+clk         1.111 ns         10 ns      every level
+ring_clk    10 ns            10 ns      the ring node of the top
+=========== ================ ========== ======================================
+
+Clock gates are ICGx1 cells behind mcs_clock_gate, with their SE pin on
+``test_mode``, which keeps the gated flops clocked during scan shift.
+
+3.2 Modes
+---------
+
+Three modes are signed off at each level. Table 6 gives the case analysis
+that holds each of them.
+
+======= ================================================
+Mode    Held by case analysis
+======= ================================================
+func    test_mode = 0, scan_en = 0, bist_mode = 0
+bist    test_mode = 0, scan_en = 0, bist_mode = 1
+shift   test_mode = 1, scan_en = 1
+======= ================================================
+
+``bist_mode`` is a core-domain register of the top, written as CTRL.BIST_MODE,
+that drives a ``bist_mode`` input of each partition and switches its collars.
+The top's constraints hold that register's output and each partition's
+constraints hold its ``bist_mode`` port. The case analysis therefore has an
+object at each level, and the top's bist mode differs from func even though
+the top times the partitions by their Liberty views.
+
+3.3 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously at the pins and held low for at least 16
+cycles of that clock with the clock running. Each is synchronized in the
+top by a two-stage mcs_sync. Every functional flop has a synchronous reset,
+because ASAP7 has no scan flop with an asynchronous reset.
+
+The synchronized core reset passes one register in the top and reaches each
+partition as its ``rst_n`` input, where one more register drives the
+partition's internal ``rst``. The top's core registers take a reset
+delayed by the same two registers. Every core register thus enters and leaves
+reset on the same edge at all levels.
+
+Two pipelines take the core reset four cycles later than the rest. These are
+the write-data path from the 64x256 read to the DFI write-data register and
+the completion path from the partition's lane to ``rdc_*``, in the partition
+and in the top alike. A command already on a DFI port when the reset takes
+effect then completes with its write data and its report.
+
+4 Operation
+===========
+
+4.1 Start after reset
+---------------------
+
+After a core reset the block is frozen, and both timing sets take each
+TIMING write. Software writes the timing parameters and sets CTRL.START. The
+sequencer then waits until at least 1,024 cycles have passed since the reset
+ended, runs the DFI handshake for frequency set 0, has each sub-channel issue
+PREA and releases traffic. STATUS.RELEASED then reads 1, and from then on a
+TIMING write reaches only the inactive set. START is cleared by a core reset.
+Once it has been set, a later write of 0 neither stops nor undoes the start.
+
+The start waits for software because a core reset returns both timing sets to
+their reset values. A PHY that answers the handshake quickly would otherwise
+release traffic before a timing set could be written, and the active set
+cannot be written once traffic runs.
+
+The 1,024-cycle quiet time keeps late fills away from new misses. Metadata
+reads that were on the DFI port when the reset took effect still report, and
+their fills arrive within 512 cycles of those reports, which all lie before the
+reset ended. The fills of the quiet time are discarded, and none of them can
+complete a new miss that has taken the same miss-table index. The quiet time
+is also longer than tRP and the reset value of tRFC, which covers a PRE or REF
+that was on the port at the reset.
+
+4.2 Refresh
+-----------
+
+Each queue scheduler has a refresh timer that counts tREFI of the active set
+from the release after reset. It keeps counting while the block is frozen, in
+a test freeze and during BIST. Each expiry owes one refresh, and up to 8 can
+be owed. A sub-channel that owes a refresh stops nominating ACT, closes its
+open banks with PRE as their bank timers allow, and nominates REF through the
+allocator once all its banks are idle and tRP has passed. It issues no other
+command for tRFC after the REF. A bank held by a metadata window (section 2.5)
+is closed after its data command. No REF is nominated while the DFI handshake
+runs, and the refreshes owed then go out once it has finished.
+
+4.3 Age limit
+-------------
+
+When the oldest entry of a sub-channel has waited longer than AGE cycles
+since its enqueue, the sub-channel nominates only that entry's commands, its
+ACT or PRE and then its column commands, until its data command has issued.
+Refresh still comes first. The row-hit-first order resumes once the old entry
+has issued.
+
+Without the limit, a stream of row-hit reads to other banks keeps restarting
+the read-to-write timer and holds back an older write for as long as the
+stream lasts. The same stream holds back an old entry that needs ACT or PRE,
+because row commands issue only when no row hit is eligible.
+
+4.4 Frequency-set switch
+------------------------
+
+COMMAND.FSP_SWITCH starts a switch when the block is released and no BIST run
+is busy. It is otherwise refused, and STATUS.SWITCH_REFUSED is set. The
+sequencer then runs the steps of table 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 52 24
+
+   * - Step
+     - Name
+     - Action
+     - Ends when
+   * - 1
+     - freeze
+     - ``fab_req_ready`` falls at once, ``fab_wdat_ready`` falls once every
+       accepted write has both beats
+     - both are low
+   * - 2
+     - front-end drain
+     - the front end sends its last sectors
+     - the front end is idle
+   * - 3
+     - queue drain
+     - the queues issue all their entries
+     - all four queues are empty
+   * - 4
+     - precharge-all
+     - each sub-channel issues PREA
+     - all banks closed and tRP passed
+   * - 5
+     - DFI handshake
+     - ``dfi_frequency`` names the new set and ``dfi_init_start`` rises
+     - ``dfi_init_complete`` rises
+   * - 6
+     - set change
+     - ``fsp_sel`` selects the other timing set
+     - one cycle
+   * - 7
+     - release
+     - the fabric ports open
+     - \
+
+The beat port stays open after the freeze because under back-to-back writes
+some accepted write always lacks its second beat, and closing both ports at
+once would stall the drain. Fills are taken throughout, and refresh goes on
+except during the handshake. Register writes reach only the inactive set, so
+software writes the new set before it requests the switch.
+
+4.5 Test freeze and BIST
+------------------------
+
+CTRL.TEST_FREEZE runs the freeze and drain steps of a switch and then holds
+the block, and STATUS.TEST_FROZEN then reads 1. Metadata reads issued before
+the drain ended may still have fills due, which arrive within 512 cycles. While
+``bist_mode`` is set, a fill is held in its miss-table entry and written only
+after ``bist_mode`` has cleared, because the collars hold the metadata macros'
+inputs.
+
+CTRL.BIST_MODE takes a write only while STATUS.TEST_FROZEN is 1 and no BIST run
+is busy, and a write at any other time leaves it unchanged. A clear of
+TEST_FREEZE takes effect only when BIST_MODE was already 0 before the write and
+no run is busy. A write that clears both bits clears BIST_MODE alone, and
+TEST_FREEZE needs a second write. The freeze thus holds until each collar is
+back on its functional inputs, and no beat can reach a macro while the
+collars hold it.
+
+COMMAND.BIST_START is accepted only in a test freeze with BIST_MODE set, an
+empty miss table and no run busy. It is otherwise refused, and
+STATUS.BIST_REFUSED is set. An accepted start sends one ``bist_start`` pulse to
+all five controllers at once (section 5). STATUS.BIST_BUSY holds until the last
+controller is done, and a switch requested meanwhile is refused. At the end of
+each run the metadata valid bits are cleared, because the March patterns stay
+in the metadata macros, and the first lookups after the run miss.
+
+4.6 Reset of one clock domain alone
+-----------------------------------
+
+A core reset alone clears the core registers at all levels, and the
+write-data and completion pipelines follow four cycles later (section 3.3). The
+bank machines restart idle, and the PREA of the start after reset closes the
+rows that were left open in the DRAM. No fabric port accepts a transfer until
+that start has released traffic, and fills are discarded for 1,024 cycles. The
+refresh timers restart at the release, and the DRAM gets no refresh between
+the reset and the release.
+
+During a core reset the ring node keeps passing flits and answers accesses to
+core registers with an error response. When the core side leaves reset, it
+answers a request that it finds already raised with an error acknowledge and
+does not execute it. A 16-cycle core reset can begin and end within two
+ring_clk cycles, before the ring side sees it, and this rule keeps a stale
+request from completing and a late acknowledge from ending the next access
+with wrong data.
+
+A ring reset alone clears the ring node, and the core keeps serving traffic.
+The core side of the handshake returns to idle. An access that the core had
+already begun completes in the core, and its response is lost. Flits that
+arrive during the reset are lost too, since ``ring_out_valid`` is low. The
+reset lasts at least 16 ring cycles, which is long enough for the handshake to
+return to idle, and the node takes a flit in the first ring cycle after it.
+
+The interface specification, section 4.6, gives the same behaviour as seen at
+the ports.
+
+5 Memories and BIST
+===================
+
+Each SRAM sits in a wrapper together with its BIST collar. The collar adds one
+2:1 select, driven by ``bist_mode``, on the macro's inputs and taps the read
+data for comparison. It adds no register to a functional path, and it is
+placed beside its macro. Table 8 lists the macros with the length of their
+March run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 20 14 16
+
+   * - Macro
+     - Wrapper instance
+     - Words
+     - Use
+     - Controller
+     - March cycles
+   * - fakeram_256x64
+     - u_meta_data_ram
+     - 256
+     - metadata data
+     - u_frontend
+     - 5,120
+   * - fakeram7_256x32
+     - u_meta_tag_ram
+     - 256
+     - metadata tags
+     - u_frontend
+     - 5,120
+   * - fakeregfile_64x64
+     - u_payload_rf
+     - 64
+     - payload
+     - u_qsched\ *n*
+     - 1,280
+   * - fakeram7_64x256
+     - u_wdata_ram
+     - 64
+     - write data
+     - u_qsched\ *n*
+     - 1,280
+
+Each partition has one BIST controller on clk, started and read back over the
+ring and the configuration chain. It runs March C- on its macros in parallel,
+once with a solid and once with a checkerboard background. March C- takes ten
+operations on each word, and the two backgrounds take 20 passes, which is
+20 × 256 = 5,120 cycles in the front end and 20 × 64 = 1,280 cycles in a queue
+scheduler. All five controllers start on the same ``bist_start`` pulse, and the
+front end sets the length of the run at about 5,120 cycles against the limit of
+10,000 in the requirements.
+
+BIST_RESULT gives pass or fail for each macro in the order of the interface
+specification, table 12, and BIST_CYCLES the length of the last run from start
+to the last done. BIST runs at speed and is signed off as the bist mode,
+apart from func, whose paths carry only the collars' input select.
+
+6 Scan
+======
+
+Scan is full. After the floorplan each flop is swapped for its SDFH twin, and
+after global placement the flops are stitched into chains ordered by
+location. A chain holds at most 400 flops and stays within one partition and
+one clock domain, and no chain ends on the first stage of a synchronizer. The
+queue schedulers' scan pins are on their south edges, and their chains run
+west through the south strip. The top connects each partition chain to a
+separate scan_in and scan_out port on the west edge.
+
+The chain count of each level is fixed in its RTL as the width of its scan
+ports, from the flop count of the first synthesis. Table 9 gives the planned
+counts, and its first-synthesis column is filled in from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 20 24
+
+   * - Level
+     - Flops, plan
+     - Flops, first synthesis
+     - Chains
+     - Scan ports at the top
+   * - mcs_qsched
+     - about 6,400
+     - —
+     - 20 in each instance
+     - 80
+   * - mcs_frontend
+     - about 3,000
+     - —
+     - 10
+     - 10
+   * - mcs_top, own flops
+     - not estimated
+     - —
+     - 10
+     - 10
+   * - Total
+     - \
+     - —
+     - 100
+     - 100
+
+At 6,400 flops a queue-scheduler chain holds 320 flops. The top's ring-domain
+flops form separate chains, which shift on ``ring_clk``. In shift mode
+``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. The resets
+are synchronous, and ``rst_n`` and ``ring_rst_n`` need no bypass in test.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The block sits in a long outline between the PHY, along its south edge, and
+the fabric to its north. The partitions stand in one row in PHY order from
+west to east, with the front end in the middle, and the top owns a strip along
+each long edge. Table 10 gives the regions of the first floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 54
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - South strip
+     - 0 to 592
+     - 0 to 9
+     - DFI port registers above each PHY slice, allocators and command muxes
+       at the pair channels, queue-scheduler scan wiring
+   * - u_qsched0 (MY)
+     - 2 to 122
+     - 9 to 99
+     - sub-channel 0
+   * - Pair channel 0
+     - 122 to 132
+     - 9 to 99
+     - nominate and grant wires, clock branch
+   * - u_qsched1
+     - 132 to 252
+     - 9 to 99
+     - sub-channel 1
+   * - Channel
+     - 252 to 258
+     - 9 to 99
+     - clock branch
+   * - u_frontend
+     - 258 to 334
+     - 9 to 99
+     - front end
+   * - Channel
+     - 334 to 340
+     - 9 to 99
+     - clock branch
+   * - u_qsched2 (MY)
+     - 340 to 460
+     - 9 to 99
+     - sub-channel 2
+   * - Pair channel 1
+     - 460 to 470
+     - 9 to 99
+     - nominate and grant wires, clock branch
+   * - u_qsched3
+     - 470 to 590
+     - 9 to 99
+     - sub-channel 3
+   * - North strip
+     - 0 to 592
+     - 99 to 117
+     - sector bus, fabric and read-completion registers, ring node,
+       sequencer, clock trunk
+
+The die is 2 + 4 × 120 + 76 + 2 × 10 + 2 × 6 + 2 = 592 um wide and
+9 + 90 + 18 = 117 um tall, a ratio of 5.1 to 1. The channels are 10 um at the
+two pair channels and 6 um beside the front end, within the 12 um limit.
+
+The mcs_qsched master has its allocator pins on its west edge near the south
+corner. Mirroring u_qsched0 and u_qsched2 about the y axis turns those pins
+toward the channel between the two instances of each pair. The pair's
+allocator then sits about 10 um from both nominee registers. The master's DFI
+and scan pins are on its south edge, and its sector-bus, completion,
+configuration, BIST and sequencer pins on its north edge, with clk in the
+middle of the north edge. The front end has all its pins on its north edge.
+
+In both partitions the macros lie against the east edge of the master, stacked
+one above the other with their pins facing the logic, and each collar is
+placed beside its macro. The front end's stack is 2 × 42 = 84 um tall, which
+leaves 6 um of the 90 um row for halos. The queue scheduler's stack is
+46.8 + 28 = 74.8 um tall.
+
+7.2 Partition widths
+--------------------
+
+The width of a partition is chosen so that its final utilization, the area of
+its cells, taps and macros over its core area, meets the target of 52% for
+mcs_qsched and 53% for mcs_frontend. With the row height H fixed at 90 um, the
+width is
+
+   W = (A\ :sub:`cells` + A\ :sub:`macros`) / ((U − t) × H)
+
+where U is the target and t the share of the core taken by taps and end caps.
+The cell area is estimated from F flops at 0.3645 um² each (SDFHx1,
+1.35 × 0.27 um) and N − F other cells at a mean of 0.095 um². The macro areas
+follow from the LEF sizes: 33.25 × 46.8 um for fakeram7_64x256,
+8.36 × 28 um for fakeregfile_64x64, 16.72 × 42 um for fakeram_256x64 and
+8.36 × 42 um for fakeram7_256x32. Tap and end-cap cells are 0.108 × 0.27 um,
+one at each row end and one every 50 um along a row, so
+t = 0.108 × (2 + W / 50) / W. Table 11 gives the derivation, and its
+first-synthesis columns are filled in from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 14 14 14
+
+   * - Quantity
+     - Formula
+     - mcs_qsched, plan
+     - mcs_qsched, first synthesis
+     - mcs_frontend, plan
+     - mcs_frontend, first synthesis
+   * - Cells N
+     - synthesis
+     - 22,000
+     - —
+     - 18,000
+     - —
+   * - Flops F
+     - synthesis
+     - 6,400
+     - —
+     - 3,000
+     - —
+   * - Cell area (um²)
+     - 0.3645 F + 0.095 (N − F)
+     - 3,815
+     - —
+     - 2,519
+     - —
+   * - Macro area (um²)
+     - LEF sizes
+     - 1,790
+     - 1,790
+     - 1,053
+     - 1,053
+   * - Target U
+     - requirements
+     - 52%
+     - 52%
+     - 53%
+     - 53%
+   * - Tap share t
+     - 0.108 (2 + W / 50) / W
+     - 0.4%
+     - —
+     - 0.5%
+     - —
+   * - Width W (um)
+     - formula above
+     - 120.7
+     - —
+     - 75.6
+     - —
+   * - Width placed (um)
+     - rounded
+     - 120
+     - —
+     - 76
+     - —
+   * - Utilization at that width
+     - (cells + taps + macros) / (W × H)
+     - 52.3%
+     - —
+     - 52.7%
+     - —
+
+The front end's flop count is an estimate, since the plan gives none. It is
+dominated by the miss table with its held fills, the 256 valid bits and the
+256-bit write-data registers. The mean of 0.095 um² for a logic cell is an
+assumption. ASAP7 logic as synthesized by the flow often averages nearer
+0.11 um², which would widen mcs_qsched to about 126 um, the front end to about
+80 um and the die to about 620 um, a ratio of 5.3 to 1. The first synthesis
+decides, and both widths are derived again from it.
+
+7.3 Pins
+--------
+
+Table 12 counts the block's pins on each edge.
+
+=========== =================================================== ====== ===========================
+Edge        Ports                                               Pins   Length (um)
+=========== =================================================== ====== ===========================
+South       dfi0\_ to dfi3\_ (320 each), dfi\_                  1,283  about 120 per sub-channel
+North       fab\_, rdc\_, clk                                   498    592
+West        ring, scan, resets, ring_clk, test_mode             319    117
+=========== =================================================== ====== ===========================
+
+Each sub-channel's 320 DFI pins lie above its PHY slice, within the width of
+its queue scheduler, at a mean pitch of 0.375 um. The 356 fabric pins lie above
+the front end and its channels at a mean pitch of about 0.25 um, and the 141
+read-completion pins beside them. ``clk`` enters at the middle of the north
+edge, above the front end.
+
+7.4 Layers
+----------
+
+Partitions route on M1 to M6, and the top on M1 to M7. The top's write-data
+lane runs east and west from the front end in the north strip on M4 and M6 and
+drops into each partition's north edge. The top crosses the partitions only
+vertically, on M7. M8 and M9 carry power.
+
+8 Clock tree and power
+======================
+
+8.1 Clock tree
+--------------
+
+``clk`` enters at the north edge above the front end. The top's trunk runs
+along the north strip with one tap for each partition's clock pin, at the
+middle of its north edge, and branches to the south strip through the
+channels. The top's port registers are balanced to the insertion delay of the
+partitions. SRAM clock pins are left off the tree during clock tree synthesis
+and joined to the register tree afterwards. A separate macro tree would clock
+them early against their flops. ``ring_clk`` enters at the west edge and clocks
+only the ring node.
+
+8.2 Power grid
+--------------
+
+Each partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on
+M6. The top has the same in its strips, M7 straps over the whole block that
+join the partitions' M6 pins, and an M8 and M9 mesh. The SoC feeds each rail
+through flip-chip bumps 50 um apart. The top's IR analysis takes as its
+sources the M9 straps under each 16 um bump pad.
+
+The drops of the two levels add, and the 3% static IR limit of the requirements
+is shared as 2% for the top and 1% inside each partition. The split stands
+until the first IR run of the top, and the 3% total is not raised. Table 13
+gives the SRAM powers used for the analysis.
+
+=================== ========== ================= ============
+Macro               Instances  Power each (mW)   Total (mW)
+=================== ========== ================= ============
+fakeram7_64x256     4          3                 12
+fakeram_256x64      1          3                 3
+fakeram7_256x32     1          2                 2
+fakeregfile_64x64   4          1                 4
+All macros          10                           21
+=================== ========== ================= ============
+
+A queue scheduler thus carries 4 mW of macro power and the front end 5 mW. The
+rest of the power comes from the workload run's activity (section 10.2).
+
+9 Timing and port budgets
+=========================
+
+9.1 Targets
+-----------
+
+Timing closes at SS, 0.63 V, 100 C with 5% OCV, a setup uncertainty of 30 ps
+and a hold uncertainty of 8 ps, and hold closes at FF as well, in all modes
+at all levels. The clock periods are those of table 5. SLVT cells make up at
+most 35% of the cells of a level, and LVT is unrestricted. The ring handshake's
+held address and data paths into the clk domain are bounded by a maximum delay
+of one core period.
+
+9.2 Port budgets
+----------------
+
+The two-cycle loop and the write path set the budgets of the queue
+scheduler's ports, and the other partition ports are registered on the
+partition side. Budgets count from the mean clock arrival at the level's
+registers. Table 14 gives the input and output delays that the partition
+constraints apply, at 1.111 ns and rounded to the nearest picosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 34 10 10
+
+   * - Level
+     - Ports
+     - Rule
+     - Input delay (ps)
+     - Output delay (ps)
+   * - mcs_qsched
+     - nom_valid, nom_type, nom_bank, nom_row, nom_col
+     - leave their register and reach the pin by 15% of the period
+     - \
+     - 944
+   * - mcs_qsched
+     - grant
+     - arrives from the top's register by 40% of the period
+     - 444
+     - \
+   * - mcs_qsched
+     - sec_valid, sec_cmd, sec_wdata
+     - front-end register to queue-scheduler register, arriving by 75%
+       across up to 290 um of top wire
+     - 833
+     - \
+   * - mcs_qsched
+     - wr_valid, wr_data
+     - leave their registers and reach the pin by 60%, toward the top's DFI
+       write-data register
+     - \
+     - 444
+   * - mcs_qsched
+     - all other ports
+     - registered on the partition side, 50% for each level
+     - 556
+     - 556
+   * - mcs_frontend
+     - all ports
+     - registered on the partition side, 50% for each level
+     - 556
+     - 556
+
+The sector bus leaves the front end by 50% of the period and reaches the
+queue schedulers by 75%, which leaves 278 ps for the north-strip wire. The top's
+ports take the budgets of the requirements, listed in table 15. The scan
+ports are timed in shift mode against the clock of their chain, with the same
+delays as the ring ports.
+
+=============================================== ============= ==================
+Ports                                           Clock         Delay, in and out
+=============================================== ============= ==================
+dfi0\_ to dfi3\_, dfi\_                         clk           390 ps
+fab\_                                           clk           550 ps
+rdc\_                                           clk           500 ps
+ring_in\_, ring_out\_, ring_node_id             ring_clk      4 ns
+scan_in, scan_out, scan_en (shift mode)         clk, ring_clk 4 ns
+=============================================== ============= ==================
+
+Flat timing across both levels is checked by a project script in sta with
+the netlist and SPEF of each level, in all modes and at both corners, because
+the top's sign-off times the partitions by their Liberty views.
+
+10 Verification
+===============
+
+10.1 Reference model and protocol models
+----------------------------------------
+
+This specification and a transaction-level reference model in SystemVerilog
+come before the RTL. For each accepted request the model predicts the
+commands on each sub-channel, the write data with its check bits, and the
+completion reports with their kinds. The order between different sectors is
+free, and the scoreboard matches by sector and checks order only within a
+sector.
+
+Two Murphi models are checked before the scheduler RTL. The message model
+covers requests, sectors, metadata misses and fills, the frequency-set switch,
+the test freeze and the start after reset, at the smallest size at which
+requests collide. A message that a state does not expect is an error in it.
+The pair-loop model follows one pair's nominate, grant and update loop cycle by
+cycle, with the queues, the age order, the predecessor pointers, the bank and
+turnaround state, the metadata flag and the allocator, and only the stalls and
+bypasses of section 2. Both check ownership, data, order and deadlock.
+``make model`` runs them with rumur outside CI. A model that runs longer than
+five minutes is cut down, and what it leaves out is recorded with its results.
+
+10.2 Bench runs
+---------------
+
+One self-checking top-level testbench, written from this specification and the
+interface specification, serves all levels, and the partitions are tested
+where they stand. Four checkers are on in each run. A DFI protocol checker
+for each sub-channel checks the bank and sub-channel timings, the slot rules
+of both modes, the REF interval and the write data four cycles after each WR
+with its check bits. A scoreboard checks each command, write burst and
+completion report against the reference model and finds nothing lost or added
+once the run has drained. A reset checker fails any transfer accepted in reset
+or before the release. A watchdog ends a hung run. Table 16 lists the runs and
+the review findings that each covers (the design review, table 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Content
+     - Findings
+   * - workload
+     - sustained row-hit reads after the metadata cache is warm, with
+       ``FIGURE reads_per_kcycle N`` and the activity for power
+     - O5
+   * - mixed
+     - random reads and writes with same-line collisions and bank conflicts,
+       and a write, read and write to one sector with entry reuse, in
+       standard mode
+     - O2, O3
+   * - writes
+     - back-to-back 64-byte writes to one pair in efficiency mode, with each
+       write burst checked
+     - O1
+   * - misses
+     - misses to more lines than the miss table holds, with row conflicts,
+       fills under sustained traffic, a write that misses, and credits at zero
+     - O4, O5, L4, R1
+   * - fsp
+     - a switch during a back-to-back write stream, within a bound, and an
+       efficiency-mode change while frozen
+     - L5
+   * - core_reset
+     - a core reset in mid-traffic, a short core reset during a ring write, a
+       metadata read in flight at the reset whose late fill is discarded, and
+       an access in the first cycle after the release
+     - L2, L3, R5
+   * - ring_reset
+     - a ring reset in mid-traffic while the core keeps working, and a ring
+       access in the first ring cycle after it
+     - \
+   * - bist
+     - BIST start during traffic, a BIST_MODE write outside a drained test
+       freeze, a switch during BIST, a clean run with
+       ``FIGURE bist_cycles N``, and traffic after BIST
+     - L1, R4
+   * - bist_fault
+     - a stuck bit in each of the ten macros in turn, reported for that macro
+       alone
+     - \
+   * - refresh
+     - a short tREFI with the REF interval checked under traffic and while
+       frozen, and the age limit under a row-hit read stream with one old
+       write
+     - R2, R6
+   * - start
+     - START set late after a reset, nothing released before START and 1,024
+       cycles, TIMING writes reaching both sets before START and the inactive
+       set after
+     - R3
+
+The throughput target is 1,000 accepted 64-byte reads per 1,000 cycles,
+measured by the workload run over a steady window with no refresh and no
+fills. Refresh costs each sub-channel about tRFC / tREFI of its time, 7% at the
+reset values, and the front end stops when any one queue is out of credits,
+so the long-run rate under refresh is lower than the figure. The BIST run's
+length is printed as ``FIGURE bist_cycles N`` and is held to 10,000 cycles.
+
+10.3 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, configured for each partition
+and for the top. It runs the bench on the RTL and on the netlists, coverage
+and mutants, equivalence, clock-domain crossings, timing in all modes at both
+corners with extracted parasitics, port budgets, electrical limits,
+placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
+Project scripts cover the rest:
+
+- a scan shift simulation through every chain
+- a short four-state simulation in Icarus, in which no control output is
+  unknown after reset
+- flat timing across both levels (section 9.2)
+- a floorplan check of utilization, keep-outs, pin sides, macro orientation,
+  chains and routing layers on the placed design
+
+CI runs the lock, design and bench checks, the early sign-off of each level,
+the flow of mcs_qsched through global placement and the floorplan check on
+every landing. ``make signoff`` rebuilds all levels from a clean checkout to
+GDS and runs the full sign-off and the scripts outside CI.

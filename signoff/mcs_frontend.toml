@@ -1,0 +1,46 @@
+# ============================================================================
+# mcs_frontend.toml : sign-off configuration of the front-end partition
+# ============================================================================
+include = "signoff/mcs_frontend.limits.toml"
+design  = "designs/mcs_frontend.json"
+patience = 3
+
+[files]
+synth = "build/mcs_frontend/results/asap7/mcs_frontend/base/1_2_yosys.v"
+odb   = "build/mcs_frontend/results/asap7/mcs_frontend/base/6_final.odb"
+gds   = "build/mcs_frontend/results/asap7/mcs_frontend/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcs_frontend/mcs_frontend.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/mcs_frontend/mcs_frontend.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcs_frontend/mcs_frontend.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"

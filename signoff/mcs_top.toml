@@ -1,0 +1,66 @@
+# ============================================================================
+# mcs_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/mcs_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/mcs_top/results/asap7/mcs_top/base/1_2_yosys.v"
+odb   = "build/mcs_top/results/asap7/mcs_top/base/6_final.odb"
+gds   = "build/mcs_top/results/asap7/mcs_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcs_top/mcs_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/mcs_top/mcs_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcs_top/mcs_top.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "mcs_qsched"
+lef  = "build/mcs_qsched/views/mcs_qsched.lef"
+gds  = "build/mcs_qsched/results/asap7/mcs_qsched/base/6_final.gds"
+lib  = { slow = "build/mcs_qsched/views/mcs_qsched_slow.lib", fast = "build/mcs_qsched/views/mcs_qsched_fast.lib" }
+
+[[macro]]
+name = "mcs_frontend"
+lef  = "build/mcs_frontend/views/mcs_frontend.lef"
+gds  = "build/mcs_frontend/results/asap7/mcs_frontend/base/6_final.gds"
+lib  = { slow = "build/mcs_frontend/views/mcs_frontend_slow.lib", fast = "build/mcs_frontend/views/mcs_frontend_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"

@@ -20,7 +20,7 @@ package mcs_pkg;
   localparam int MISS_W       = 4;
   localparam int META_W       = 64;
   localparam int SUBCHANNELS  = 4;
-  localparam int QUEUE_DEPTH  = 64;
+  localparam int QUEUE_DEPTH  = 48;
 
   // ------------------------------------------------- fabric command fields
   localparam int FAB_LINE_LSB  = 0;

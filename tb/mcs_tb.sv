@@ -1,0 +1,1274 @@
+// ============================================================================
+// mcs_tb.sv : self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module mcs_tb;
+
+  import mcs_pkg::*;
+  import mcs_tb_pkg::*;
+
+  // ---------------------------------------------------------------- registers
+  localparam int REG_CTRL        = 'h0000;
+  localparam int REG_COMMAND     = 'h0001;
+  localparam int REG_STATUS      = 'h0002;
+  localparam int REG_BIST_RESULT = 'h0003;
+  localparam int REG_BIST_CYCLES = 'h0004;
+  localparam int REG_FSTATUS     = 'h1000;
+  localparam int REG_FBIST       = 'h1001;
+  localparam int REG_BROADCAST   = 'h1F00;
+  localparam int QREG_ACTIVE     = 'h10;
+  localparam int QREG_QSTATUS    = 'h20;
+  localparam int QREG_QBIST      = 'h21;
+
+  localparam int CTRL_START       = 'h1;
+  localparam int CTRL_EFFICIENCY  = 'h2;
+  localparam int CTRL_TEST_FREEZE = 'h4;
+  localparam int CTRL_BIST_MODE   = 'h8;
+
+  localparam int COMMAND_FSP_SWITCH = 'h1;
+  localparam int COMMAND_BIST_START = 'h2;
+
+  localparam int STATUS_RELEASED       = 'h001;
+  localparam int STATUS_FROZEN         = 'h002;
+  localparam int STATUS_TEST_FROZEN    = 'h004;
+  localparam int STATUS_SWITCH_BUSY    = 'h008;
+  localparam int STATUS_BIST_BUSY      = 'h010;
+  localparam int STATUS_BIST_DONE      = 'h020;
+  localparam int STATUS_FSP            = 'h040;
+  localparam int STATUS_BIST_REFUSED   = 'h080;
+  localparam int STATUS_SWITCH_REFUSED = 'h100;
+
+  localparam int RING_LIMIT = 400;
+
+  // Each profile raises some values above their reset values, so that a set that was never
+  // loaded shows up as a timing violation.
+  int profile_a [$]       = '{T_RCD, 18, T_RTW, 12, T_FAW, 40};
+  int profile_b [$]       = '{T_RCD, 22, T_RP, 20, T_RAS, 44, T_RTW, 14, T_WTR, 15, T_WR, 20};
+  int profile_refresh [$] = '{T_RCD, 18, T_RTW, 12, T_FAW, 40, T_REFI, 4000, T_RFC, 40, T_AGE, 96};
+  localparam int PROFILE_FULL [13] = '{18, 17, 40, 8, 40, 2, 12, 13, 18, 8, 260, 3000, 400};
+
+  function automatic int qsched_register(input int subchannel, input int index);
+    return 'h1000 + 256 * (subchannel + 1) + index;
+  endfunction
+
+  // ------------------------------------------------------------------ clocks
+  real  period_ns = 1.111;
+  logic clk        = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  // The ring clock starts offset, so that its edges drift against clk.
+  initial begin
+    #3.7;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  longint watchdog_limit = 40000;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    // Judging starts late, once the delayed write-data and completion pipelines have left reset.
+    if (!judging && core_in_reset && cycle >= FIRST_JUDGED) begin
+      judging = 1'b1;
+    end
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run still busy after %0d cycles", watchdog_limit));
+      mcs_tb_model_pkg::list_pending(8);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------- DUT
+  logic                             fab_req_valid;
+  logic                             fab_req_ready;
+  logic [FAB_CMD_W-1:0]             fab_req_cmd;
+  logic                             fab_wdat_valid;
+  logic                             fab_wdat_ready;
+  logic [BEAT_W-1:0]                fab_wdat_data;
+  logic [3:0]                       rdc_valid;
+  logic [4*ID_W-1:0]                rdc_id;
+  logic [7:0]                       rdc_kind;
+  logic                             rdc_fill_valid;
+  logic [MISS_W-1:0]                rdc_fill_index;
+  logic [META_W-1:0]                rdc_fill_data;
+  logic [3:0]                       port_valid;
+  logic [3:0][2:0]                  port_type;
+  logic [3:0][BANK_W-1:0]           port_bank;
+  logic [3:0][ROW_W-1:0]            port_row;
+  logic [3:0][COL_W-1:0]            port_column;
+  logic [3:0]                       port_target;
+  logic [3:0]                       wrdata_valid;
+  logic [3:0][DFI_DATA_W-1:0]       wrdata;
+  logic                             dfi_init_start;
+  logic                             dfi_init_complete;
+  logic                             dfi_frequency;
+  logic                             ring_in_valid;
+  logic [RING_W-1:0]                ring_in_flit;
+  logic                             ring_out_valid;
+  logic [RING_W-1:0]                ring_out_flit;
+
+  mcs_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           ('0),
+    .scan_out          (),
+    .fab_req_valid     (fab_req_valid),
+    .fab_req_ready     (fab_req_ready),
+    .fab_req_cmd       (fab_req_cmd),
+    .fab_wdat_valid    (fab_wdat_valid),
+    .fab_wdat_ready    (fab_wdat_ready),
+    .fab_wdat_data     (fab_wdat_data),
+    .rdc_valid         (rdc_valid),
+    .rdc_id            (rdc_id),
+    .rdc_kind          (rdc_kind),
+    .rdc_fill_valid    (rdc_fill_valid),
+    .rdc_fill_index    (rdc_fill_index),
+    .rdc_fill_data     (rdc_fill_data),
+    .dfi0_cmd_valid    (port_valid[0]),
+    .dfi0_cmd_type     (port_type[0]),
+    .dfi0_cmd_bank     (port_bank[0]),
+    .dfi0_cmd_row      (port_row[0]),
+    .dfi0_cmd_col      (port_column[0]),
+    .dfi0_cmd_target   (port_target[0]),
+    .dfi0_wrdata_valid (wrdata_valid[0]),
+    .dfi0_wrdata       (wrdata[0]),
+    .dfi1_cmd_valid    (port_valid[1]),
+    .dfi1_cmd_type     (port_type[1]),
+    .dfi1_cmd_bank     (port_bank[1]),
+    .dfi1_cmd_row      (port_row[1]),
+    .dfi1_cmd_col      (port_column[1]),
+    .dfi1_cmd_target   (port_target[1]),
+    .dfi1_wrdata_valid (wrdata_valid[1]),
+    .dfi1_wrdata       (wrdata[1]),
+    .dfi2_cmd_valid    (port_valid[2]),
+    .dfi2_cmd_type     (port_type[2]),
+    .dfi2_cmd_bank     (port_bank[2]),
+    .dfi2_cmd_row      (port_row[2]),
+    .dfi2_cmd_col      (port_column[2]),
+    .dfi2_cmd_target   (port_target[2]),
+    .dfi2_wrdata_valid (wrdata_valid[2]),
+    .dfi2_wrdata       (wrdata[2]),
+    .dfi3_cmd_valid    (port_valid[3]),
+    .dfi3_cmd_type     (port_type[3]),
+    .dfi3_cmd_bank     (port_bank[3]),
+    .dfi3_cmd_row      (port_row[3]),
+    .dfi3_cmd_col      (port_column[3]),
+    .dfi3_cmd_target   (port_target[3]),
+    .dfi3_wrdata_valid (wrdata_valid[3]),
+    .dfi3_wrdata       (wrdata[3]),
+    .dfi_init_start    (dfi_init_start),
+    .dfi_init_complete (dfi_init_complete),
+    .dfi_frequency     (dfi_frequency),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_flit      (ring_in_flit),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_flit     (ring_out_flit),
+    .ring_node_id      (4'(NODE_ID))
+  );
+
+  // -------------------------------------------------------------- bench parts
+  logic [3:0]                       command_valid;
+  logic [3:0][2:0]                  command_type;
+  logic [3:0][BANK_W-1:0]           command_bank;
+  logic [3:0][ROW_W-1:0]            command_row;
+  logic [3:0][COL_W-1:0]            command_column;
+
+  mcs_tb_fabric u_fabric (
+    .clk            (clk),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_cmd    (fab_req_cmd),
+    .fab_req_ready  (fab_req_ready),
+    .fab_wdat_valid (fab_wdat_valid),
+    .fab_wdat_data  (fab_wdat_data),
+    .fab_wdat_ready (fab_wdat_ready)
+  );
+
+  mcs_tb_phy u_phy (
+    .clk               (clk),
+    .port_valid        (port_valid),
+    .port_type         (port_type),
+    .port_bank         (port_bank),
+    .port_row          (port_row),
+    .port_column       (port_column),
+    .port_target       (port_target),
+    .wrdata_valid      (wrdata_valid),
+    .wrdata            (wrdata),
+    .dfi_init_start    (dfi_init_start),
+    .dfi_init_complete (dfi_init_complete),
+    .dfi_frequency     (dfi_frequency),
+    .command_valid     (command_valid),
+    .command_type      (command_type),
+    .command_bank      (command_bank),
+    .command_row       (command_row),
+    .command_column    (command_column)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : gen_checker
+    mcs_tb_dfi_checker #(
+      .SUBCHANNEL (s)
+    ) u_checker (
+      .clk            (clk),
+      .command_valid  (command_valid[s]),
+      .command_type   (command_type[s]),
+      .command_bank   (command_bank[s]),
+      .wrdata_valid   (wrdata_valid[s]),
+      .wrdata         (wrdata[s])
+    );
+  end
+
+  mcs_tb_scoreboard u_scoreboard (
+    .clk            (clk),
+    .command_valid  (command_valid),
+    .command_type   (command_type),
+    .command_bank   (command_bank),
+    .command_row    (command_row),
+    .command_column (command_column),
+    .wrdata_valid   (wrdata_valid),
+    .wrdata         (wrdata),
+    .rdc_valid      (rdc_valid),
+    .rdc_id         (rdc_id),
+    .rdc_kind       (rdc_kind)
+  );
+
+  mcs_tb_readreturn u_readreturn (
+    .clk            (clk),
+    .rdc_valid      (rdc_valid),
+    .rdc_id         (rdc_id),
+    .rdc_kind       (rdc_kind),
+    .rdc_fill_valid (rdc_fill_valid),
+    .rdc_fill_index (rdc_fill_index),
+    .rdc_fill_data  (rdc_fill_data)
+  );
+
+  mcs_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_flit   (ring_in_flit),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_flit  (ring_out_flit)
+  );
+
+  // ================================================================ helpers
+
+  // ------------------------------------------------------------------ resets
+  // Reset edges fall between clock edges. The ring node needs a few ring cycles after a core
+  // reset before it takes core-register accesses again.
+  task automatic core_reset(input int length, input int settle = 4);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n         = 1'b0;
+    core_in_reset = 1'b1;
+    core_fall     = cycle;
+    start_sent    = 1'b0;
+    init_done     = 1'b0;
+    note($sformatf("core reset for %0d cycles", length));
+    repeat (length) @(negedge clk);
+    #(period_ns * 0.2);
+    release_core();
+    repeat (settle) @(negedge ring_clk);
+  endtask
+
+  function automatic void release_core();
+    rst_n         = 1'b1;
+    core_in_reset = 1'b0;
+    core_rise     = cycle;
+    efficiency    = 1'b0;
+    reset_timing();
+    mcs_tb_model_pkg::core_reset_end(cycle + 1);
+  endfunction
+
+  task automatic ring_reset(input int length, input int first_address);
+    @(negedge ring_clk);
+    #1.0;
+    ring_rst_n    = 1'b0;
+    ring_in_reset = 1'b1;
+    note($sformatf("ring reset for %0d ring cycles", length));
+    repeat (length) @(negedge ring_clk);
+    if (first_address >= 0) begin
+      u_ring.post(int'(RING_READ), first_address, 0);
+    end
+    #1.0;
+    ring_rst_n    = 1'b1;
+    ring_in_reset = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------- ring accesses
+  task automatic ring_access(input int kind, input int address, input int data, input int expected,
+                             output bit [31:0] value);
+    int response;
+    bit answered;
+    u_ring.access(kind, address, data, RING_LIMIT, response, value, answered);
+    if (!answered) begin
+      fail($sformatf("no ring response to the access of register %h", address));
+    end else if (response != expected) begin
+      fail($sformatf("ring access of register %h answered with type %0d, expected %0d", address, response, expected));
+    end
+  endtask
+
+  task automatic ring_write(input int address, input int data);
+    bit [31:0] value;
+    ring_access(int'(RING_WRITE), address, data, int'(RING_RESP_OK), value);
+  endtask
+
+  task automatic ring_read(input int address, output bit [31:0] value);
+    ring_access(int'(RING_READ), address, 0, int'(RING_RESP_OK), value);
+  endtask
+
+  task automatic expect_error(input int kind, input int address, input int data);
+    bit [31:0] value;
+    ring_access(kind, address, data, int'(RING_RESP_ERR), value);
+  endtask
+
+  task automatic check_register(input int address, input int mask, input int expected, input string what);
+    bit [31:0] value;
+    ring_read(address, value);
+    if ((int'(value) & mask) != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic poll_status(input int mask, input int expected, input int limit, input string what);
+    bit [31:0] value;
+    longint    started;
+    started = cycle;
+    value   = '0;
+    do begin
+      ring_read(REG_STATUS, value);
+    end while ((int'(value) & mask) != expected && cycle - started < limit);
+    if ((int'(value) & mask) != expected) begin
+      fail($sformatf("%s: STATUS %h after %0d cycles", what, value, cycle - started));
+    end
+  endtask
+
+  // timing set writes
+  task automatic write_timing(input int index, input int value, input bit both);
+    ring_write(REG_BROADCAST + index, value);
+    if (both) begin
+      timing_set[0][index] = value;
+      timing_set[1][index] = value;
+    end else begin
+      timing_set[1 - active_set][index] = value;
+    end
+  endtask
+
+  task automatic start_block(input bit efficient, input int profile [$]);
+    for (int k = 0; k + 1 < profile.size(); k += 2) begin
+      write_timing(profile[k], profile[k + 1], 1'b1);
+    end
+    start_sent = 1'b1;
+    efficiency = efficient;
+    ring_write(REG_CTRL, CTRL_START | (efficient ? CTRL_EFFICIENCY : 0));
+  endtask
+
+  task automatic wait_release(input int limit);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (!fab_req_ready && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!fab_req_ready) begin
+      fail($sformatf("block not released %0d cycles after the request", limit));
+    end else begin
+      note("released");
+    end
+  endtask
+
+  // -------------------------------------------------------------- traffic
+  int next_id = 0;
+
+  function automatic int new_id();
+    next_id = (next_id + 1) % 32768;
+    return next_id;
+  endfunction
+
+  function automatic int pick_tag(input bit [LINE_W-1:0] line, input int good_percent);
+    int tag;
+    tag = stored_tag(line);
+    if (!chance(good_percent)) begin
+      tag = (tag + random_range(1, 15)) % 16;
+    end
+    return tag;
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] random_beat();
+    logic [BEAT_W-1:0] value;
+    for (int k = 0; k < 4; k++) begin
+      value[64*k +: 64] = random64();
+    end
+    return value;
+  endfunction
+
+  function automatic int read_line(input bit [LINE_W-1:0] line, input int gap);
+    int id;
+    id = new_id();
+    u_fabric.push(make_command(line, 1'b0, pick_tag(line, 75), id), '0, '0, gap, 0);
+    return id;
+  endfunction
+
+  function automatic int write_line(input bit [LINE_W-1:0] line, input int gap, input int beat_gap);
+    int id;
+    id = new_id();
+    u_fabric.push(make_command(line, 1'b1, pick_tag(line, 75), id), random_beat(), random_beat(), gap, beat_gap);
+    return id;
+  endfunction
+
+  // random traffic on small pools
+  function automatic void random_traffic(input int count, input int write_percent, input int rows, input int columns,
+                                         input int banks);
+    bit [LINE_W-1:0] line;
+    int              gap;
+    for (int i = 0; i < count; i++) begin
+      line = make_line(random_range(0, 1), random_range(0, banks - 1), 1 + random_range(0, rows - 1),
+                       random_range(0, columns - 1));
+      gap  = chance(70) ? 0 : random_range(1, 3);
+      if (chance(write_percent)) begin
+        void'(write_line(line, gap, chance(60) ? 0 : random_range(1, 4)));
+      end else begin
+        void'(read_line(line, gap));
+      end
+    end
+  endfunction
+
+  task automatic wait_fabric(input int limit);
+    int waited;
+    waited = 0;
+    while (u_fabric.queued() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_fabric.queued() > 0) begin
+      fail($sformatf("fabric still holds %0d requests and beats after %0d cycles", u_fabric.queued(), limit));
+    end
+  endtask
+
+  task automatic wait_accepted(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_fabric.accepted < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while ((u_fabric.queued() > 0 || mcs_tb_model_pkg::outstanding() > 0 || !u_scoreboard.idle()) &&
+           waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("not drained after %0d cycles", limit));
+      mcs_tb_model_pkg::list_pending(8);
+    end
+    repeat (16) @(negedge clk);
+  endtask
+
+  // frequency-set switch
+  task automatic frequency_switch(input int limit);
+    int     handshakes_seen;
+    longint acknowledged;
+    longint accepted_at_ack;
+    longint finished;
+    longint drained;
+    handshakes_seen = handshakes;
+    ring_write(REG_COMMAND, COMMAND_FSP_SWITCH);
+    acknowledged    = cycle;
+    accepted_at_ack = u_fabric.accepted;
+    while (handshakes == handshakes_seen && cycle - acknowledged < limit) begin
+      @(negedge clk);
+    end
+    if (handshakes == handshakes_seen) begin
+      fail($sformatf("no frequency handshake %0d cycles after the switch command", limit));
+      return;
+    end
+    finished = cycle;
+    if (u_fabric.accepted != accepted_at_ack) begin
+      fail($sformatf("%0d requests accepted between the switch command and the end of its handshake",
+                     u_fabric.accepted - accepted_at_ack));
+    end
+    drained = (last_data_command > acknowledged) ? last_data_command : acknowledged;
+    wait_release(2000);
+    if (cycle - drained > 2000) begin
+      fail($sformatf("switch ended %0d cycles after the queues drained, limit 2,000", cycle - drained));
+    end
+    note($sformatf("switch to set %0d: handshake done %0d cycles after the command, release %0d cycles after drain",
+                   active_set, finished - acknowledged, cycle - drained));
+  endtask
+
+  // --------------------------------------------------------------- end of run
+  task automatic finish_run();
+    mcs_tb_model_pkg::final_check();
+    u_scoreboard.final_check();
+    mcs_tb_model_pkg::summary();
+    $display("bench: %0d fabric requests, %0d fills, %0d ring flits forwarded, refreshes %0d %0d %0d %0d",
+             u_fabric.accepted, u_readreturn.sent, u_ring.forwarded, refresh_count[0], refresh_count[1],
+             refresh_count[2], refresh_count[3]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // ================================================================= tests
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    longint from;
+    longint stream_end;
+    longint start;
+    longint next_event;
+    longint events [$];
+    int     reads;
+    bit     found;
+    bit [LINE_W-1:0] line;
+
+    watchdog_limit = 20000;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 40);
+    void'(read_line(make_line(0, 0, 8, 0), 0));
+    void'(read_line(make_line(1, 5, 9, 16), 0));
+    drain(2000);
+
+    from = cycle + 200;
+    for (int i = 0; i < 3000; i++) begin
+      line = (i % 2 == 0) ? make_line(0, 0, 8, (i / 2) % 16) : make_line(1, 5, 9, 16 + (i / 2) % 16);
+      u_fabric.push(make_command(line, 1'b0, pick_tag(line, 90), new_id()), '0, '0, 0, 0);
+    end
+    wait_fabric(12000);
+    stream_end = u_fabric.last_accept;
+    drain(3000);
+
+    // steady window search
+    events = disturbances;
+    events.sort();
+    start  = from;
+    found  = 1'b0;
+    while (!found && start + 1000 <= stream_end) begin
+      next_event = -1;
+      foreach (events[k]) begin
+        if (next_event < 0 && events[k] >= start) begin
+          next_event = events[k];
+        end
+      end
+      if (next_event < 0 || next_event >= start + 1000) begin
+        found = 1'b1;
+      end else begin
+        start = next_event + 300;
+      end
+    end
+    if (!found) begin
+      fail("no steady 1,000-cycle window without refresh, row commands or fills");
+    end else begin
+      reads = 0;
+      foreach (read_accepts[k]) begin
+        if (read_accepts[k] >= start && read_accepts[k] < start + 1000) begin
+          reads++;
+        end
+      end
+      note($sformatf("steady window from cycle %0d", start));
+      $display("FIGURE reads_per_kcycle %0d", reads);
+      $display("FIGURE steady_from_ns %0d", longint'((real'(start) - 0.5) * period_ns));
+      $display("FIGURE steady_to_ns %0d", longint'((real'(start) + 999.5) * period_ns));
+    end
+  endtask
+
+  // ------------------------------------------------------------------ mixed
+  task automatic test_mixed(input bit efficient);
+    bit [LINE_W-1:0] line;
+
+    watchdog_limit = 30000;
+    start_block(efficient, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 200);
+    random_traffic(700, 50, 3, 8, 4);
+    wait_fabric(15000);
+    drain(4000);
+
+    // activate bursts over eight banks
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int bank = 8; bank < 16; bank++) begin
+        void'(read_line(make_line(burst % 2, bank, 9 + burst, 0), 0));
+      end
+      drain(1500);
+    end
+
+    // write, read, write sweep
+    void'(read_line(make_line(0, 6, 3, 16), 0));
+    void'(read_line(make_line(1, 6, 3, 16), 0));
+    drain(1000);
+    for (int gap = 0; gap < 12; gap++) begin
+      line = make_line(gap % 2, 6, 3, 20 + gap);
+      void'(write_line(line, 0, 0));
+      void'(read_line(line, gap));
+      void'(write_line(line, 0, 0));
+      drain(1000);
+    end
+
+    // same case under load
+    for (int i = 0; i < 8; i++) begin
+      random_traffic(20, 50, 2, 4, 2);
+      line = make_line(i % 2, 7, 2, 40 + i);
+      void'(write_line(line, 0, 0));
+      void'(read_line(line, 0));
+      void'(write_line(line, 0, 1));
+    end
+    wait_fabric(6000);
+    drain(4000);
+  endtask
+
+  // ------------------------------------------------------------------ writes
+  task automatic test_writes();
+    watchdog_limit = 20000;
+    start_block(1'b1, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 60);
+    for (int group = 0; group < 4; group++) begin
+      void'(read_line(make_line(0, 2, 4, 16 * group), 0));
+      void'(read_line(make_line(1, 3, 6, 16 * group), 0));
+    end
+    drain(2000);
+
+    // one pair, one row
+    for (int i = 0; i < 300; i++) begin
+      void'(write_line(make_line(0, 2, 4, i % 60), 0, 0));
+    end
+    wait_fabric(4000);
+
+    // both pairs, random beat gaps
+    for (int i = 0; i < 200; i++) begin
+      void'(write_line((i % 2 == 0) ? make_line(0, 2, 4, i % 60) : make_line(1, 3, 6, i % 60), 0,
+                       random_range(0, 2)));
+    end
+    wait_fabric(4000);
+
+    // reads behind writes
+    for (int i = 0; i < 100; i++) begin
+      void'(write_line(make_line(1, 3, 6, i % 24), 0, 0));
+      void'(read_line(make_line(1, 3, 6, i % 24), 0));
+    end
+    wait_fabric(4000);
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------ misses
+  task automatic test_misses();
+    bit [31:0] value;
+    int        occupancy;
+    int        group;
+
+    watchdog_limit = 30000;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+
+    // miss table overflow
+    u_readreturn.set_latency(100, 400);
+    for (int i = 0; i < 24; i++) begin
+      group = i % 4;
+      void'(read_line(make_line(i % 2, (i / 2) % 4, 10 + i, 16 * group + i % 13), 0));
+    end
+    for (int i = 0; i < 10; i++) begin
+      group = i % 4;
+      void'(read_line(make_line(i % 2, (i / 2) % 4, 10 + i, 16 * group + 14), 0));
+    end
+    wait_fabric(6000);
+    drain(6000);
+
+    // write misses in an open row
+    u_readreturn.set_latency(40, 80);
+    for (int k = 0; k < 6; k++) begin
+      void'(read_line(make_line(k % 2, 8 + k, 20 + k, 1), 0));
+      drain(1000);
+      void'(read_line(make_line(k % 2, 8 + k, 20 + k, 2), 0));
+      void'(read_line(make_line(k % 2, 8 + k, 20 + k, 3), 0));
+      void'(write_line(make_line(k % 2, 8 + k, 20 + k, 17), 0, 0));
+      void'(read_line(make_line(k % 2, 8 + k, 20 + k, 4), 0));
+      drain(1000);
+    end
+    if (writes_after_metadata == 0) begin
+      fail("no WR followed its own metadata read in an open row");
+    end
+
+    // fills under row hits
+    u_readreturn.set_latency(20, 80);
+    void'(read_line(make_line(0, 0, 30, 0), 0));
+    void'(read_line(make_line(1, 1, 31, 0), 0));
+    drain(1000);
+    for (int i = 0; i < 400; i++) begin
+      if (i % 10 == 9) begin
+        void'(read_line(make_line(i % 2, 2 + (i / 10) % 4, 40 + i / 10, 16 * ((i / 10) % 4)), 0));
+      end else begin
+        void'(read_line((i % 2 == 0) ? make_line(0, 0, 30, (i / 2) % 16) : make_line(1, 1, 31, (i / 2) % 16), 0));
+      end
+    end
+    wait_fabric(4000);
+    drain(2000);
+
+    // credits at zero
+    u_readreturn.set_latency(20, 60);
+    for (int i = 0; i < 180; i++) begin
+      if (chance(30)) begin
+        void'(write_line(make_line(0, 12, 50 + i % 6, i % 8), 0, 0));
+      end else begin
+        void'(read_line(make_line(0, 12, 50 + i % 6, i % 8), 0));
+      end
+    end
+    occupancy = 0;
+    for (int k = 0; k < 3; k++) begin
+      repeat (150) @(negedge clk);
+      ring_read(qsched_register(0, QREG_QSTATUS), value);
+      if (int'(value[6:0]) > occupancy) begin
+        occupancy = int'(value[6:0]);
+      end
+    end
+    note($sformatf("largest queue occupancy seen on sub-channel 0: %0d entries", occupancy));
+    if (occupancy < 32) begin
+      fail($sformatf("sub-channel 0 queue held at most %0d entries under a one-bank row-conflict stream", occupancy));
+    end
+    wait_fabric(15000);
+    drain(4000);
+  endtask
+
+  // --------------------------------------------------------------------- fsp
+  task automatic test_fsp();
+    longint base;
+
+    watchdog_limit = 30000;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 80);
+    for (int k = 0; k + 1 < profile_b.size(); k += 2) begin
+      write_timing(profile_b[k], profile_b[k + 1], 1'b0);
+    end
+    check_register(qsched_register(0, T_RCD), 'hFFF, 22, "inactive set after START");
+    check_register(qsched_register(2, QREG_ACTIVE + T_RCD), 'hFFF, 18, "active set after START");
+    for (int group = 0; group < 3; group++) begin
+      void'(read_line(make_line(0, 2, 4, 16 * group), 0));
+      void'(read_line(make_line(1, 2, 5, 16 * group), 0));
+    end
+    drain(2000);
+
+    // switch under writes
+    for (int i = 0; i < 400; i++) begin
+      void'(write_line(make_line(i % 2, 2, 4 + i % 2, (i / 2) % 48), 0, 0));
+    end
+    base = u_fabric.accepted;
+    wait_accepted(base + 100, 4000);
+    frequency_switch(6000);
+    if (active_set != 1) begin
+      fail("the first switch did not select frequency set 1");
+    end
+    check_register(REG_STATUS, STATUS_FSP | STATUS_SWITCH_BUSY | STATUS_RELEASED, STATUS_FSP | STATUS_RELEASED,
+                   "after the switch");
+    wait_fabric(6000);
+    drain(3000);
+
+    // efficiency mode while frozen
+    ring_write(REG_CTRL, CTRL_START | CTRL_EFFICIENCY);
+    check_register(REG_CTRL, 'hF, CTRL_START, "EFFICIENCY written while released");
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    poll_status(STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, 3000, "test freeze");
+    efficiency_unknown = 1'b1;
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE | CTRL_EFFICIENCY);
+    efficiency         = 1'b1;
+    efficiency_unknown = 1'b0;
+    check_register(REG_CTRL, 'hF, CTRL_START | CTRL_TEST_FREEZE | CTRL_EFFICIENCY, "EFFICIENCY written while frozen");
+    ring_write(REG_CTRL, CTRL_START | CTRL_EFFICIENCY);
+    poll_status(STATUS_RELEASED, STATUS_RELEASED, 3000, "release after the test freeze");
+
+    // switch back in efficiency mode
+    for (int i = 0; i < 300; i++) begin
+      if (i % 3 == 2) begin
+        void'(read_line(make_line(i % 2, 2, 4 + i % 2, (i / 2) % 48), 0));
+      end else begin
+        void'(write_line(make_line(i % 2, 2, 4 + i % 2, (i / 2) % 48), 0, 0));
+      end
+    end
+    base = u_fabric.accepted;
+    wait_accepted(base + 80, 4000);
+    frequency_switch(6000);
+    if (active_set != 0) begin
+      fail("the second switch did not return to frequency set 0");
+    end
+    wait_fabric(6000);
+    drain(3000);
+  endtask
+
+  // -------------------------------------------------------------- core reset
+  // The reset starts once the node holds the write. The register must then read its reset
+  // value, whichever answer the write got: executed before the reset it was cleared, and a
+  // request found raised after the reset must not execute.
+  task automatic short_reset_during_write(input int offset);
+    int        response;
+    bit [31:0] value;
+    bit        answered;
+    int        posted;
+    posted = u_ring.posted;
+    fork
+      u_ring.access(int'(RING_WRITE), qsched_register(0, T_RP), 40 + offset, RING_LIMIT, response, value, answered);
+      begin
+        while (u_ring.posted == posted) begin
+          @(negedge ring_clk);
+        end
+        @(posedge ring_clk);
+        repeat (offset) @(negedge clk);
+        core_reset(16);
+      end
+    join
+    if (!answered) begin
+      fail($sformatf("no ring response to a write hit by a short core reset (offset %0d)", offset));
+    end
+    check_register(qsched_register(0, T_RP), 'hFFF, TIMING_RESET[T_RP],
+                   $sformatf("write hit by a short core reset at offset %0d, response type %0d", offset, response));
+  endtask
+
+  task automatic test_core_reset();
+    bit [LINE_W-1:0] line;
+    longint          word;
+    longint          reports;
+    int              index;
+    logic [63:0]     data;
+    int              kind;
+    bit [31:0]       value;
+    bit              answered;
+
+    watchdog_limit = 40000;
+    u_ring.background = 1'b1;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(30, 120);
+    random_traffic(400, 40, 4, 32, 4);
+    wait_accepted(150, 4000);
+
+    // late fill across a reset
+    u_readreturn.hold_next = 1'b1;
+    reports = metadata_reports;
+    while (metadata_reports == reports) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    word = mcs_tb_model_pkg::last_metadata_word;
+    repeat (2) @(negedge clk);
+    fork
+      core_reset(400, 0);
+      begin
+        repeat (120) @(negedge clk);
+        expect_error(int'(RING_READ), REG_STATUS, 0);
+        expect_error(int'(RING_WRITE), REG_CTRL, CTRL_START);
+      end
+    join
+
+    // An access just after the release may still see the reset, but never a stale value.
+    u_ring.access(int'(RING_READ), REG_CTRL, 0, RING_LIMIT, kind, value, answered);
+    if (!answered || (kind == int'(RING_RESP_OK) && value != 0) || kind < int'(RING_RESP_OK)) begin
+      fail($sformatf("ring read of CTRL just after core reset: answered %0d type %0d data %h", answered, kind, value));
+    end
+    repeat (4) @(negedge ring_clk);
+
+    // release with requests waiting
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    if (u_readreturn.held_sent <= core_rise || u_readreturn.held_sent >= core_rise + START_QUIET) begin
+      fail($sformatf("the late fill went out at cycle %0d, not in the quiet time after the reset at %0d",
+                     u_readreturn.held_sent, core_rise));
+    end
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(int'(word / (4 * 65536 * 16)), int'((word / (4 * 65536)) % 16), int'((word / 4) % 65536),
+                       16 * int'(word % 4) + 3 * k);
+      void'(read_line(line, 0));
+    end
+    void'(read_line(make_line(0, 0, 0, 0), 0));
+    wait_fabric(8000);
+    drain(4000);
+
+    // stray fill to a free index
+    void'(read_line(make_line(1, 9, 77, 1), 0));
+    drain(1000);
+    index = mcs_tb_model_pkg::last_fill_index;
+    data  = mcs_tb_model_pkg::words[mcs_tb_model_pkg::last_fill_word].data;
+    u_readreturn.send_fill(index, ~data);
+    repeat (8) @(negedge clk);
+    for (int k = 0; k < 6; k++) begin
+      line = make_line(1, 9, 77, 2 + k);
+      u_fabric.push(make_command(line, 1'b0, stored_tag(line), new_id()), '0, '0, 0, 0);
+    end
+    drain(1000);
+
+    // short resets across ring writes
+    for (int offset = 0; offset < 33; offset += 3) begin
+      short_reset_during_write(offset);
+    end
+
+    start_block(1'b0, profile_a);
+    random_traffic(100, 40, 3, 8, 4);
+    wait_release(3000);
+    wait_fabric(4000);
+    drain(3000);
+  endtask
+
+  // -------------------------------------------------------------- ring reset
+  task automatic test_ring_reset();
+    longint    base;
+    int        kind;
+    bit [31:0] value;
+    longint    delay;
+    bit        answered;
+
+    watchdog_limit = 20000;
+    u_ring.background = 1'b1;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 100);
+    random_traffic(700, 40, 3, 8, 4);
+    wait_accepted(100, 3000);
+
+    // ring reset in traffic
+    u_ring.post(int'(RING_READ), qsched_register(1, QREG_QSTATUS), 0);
+    repeat (3) @(negedge ring_clk);
+    base = u_fabric.accepted;
+    ring_reset(20, REG_CTRL);
+    if (u_fabric.accepted < base + 10) begin
+      fail($sformatf("only %0d requests accepted during the ring reset", u_fabric.accepted - base));
+    end
+    u_ring.take(REG_CTRL, RING_LIMIT, kind, value, delay, answered);
+    if (!answered || kind != int'(RING_RESP_OK) || (value & 'hF) != CTRL_START) begin
+      fail($sformatf("access in the first ring cycle after reset: answered %0d type %0d data %h", answered, kind,
+                     value));
+    end
+
+    // one request at a time
+    u_ring.post(int'(RING_READ), REG_STATUS, 0);
+    u_ring.post(int'(RING_READ), REG_CTRL, 0);
+    u_ring.take(REG_CTRL, RING_LIMIT, kind, value, delay, answered);
+    if (!answered || kind != int'(RING_RESP_ERR) || delay > 2) begin
+      fail($sformatf("request during another: answered %0d type %0d after %0d ring cycles", answered, kind, delay));
+    end
+    u_ring.take(REG_STATUS, RING_LIMIT, kind, value, delay, answered);
+    if (!answered || kind != int'(RING_RESP_OK)) begin
+      fail($sformatf("request in progress: answered %0d type %0d", answered, kind));
+    end
+
+    // error responses and read-only registers
+    expect_error(int'(RING_READ), 'h0005, 0);
+    expect_error(int'(RING_READ), qsched_register(0, 'h30), 0);
+    expect_error(int'(RING_READ), 'h1600, 0);
+    expect_error(int'(RING_READ), REG_BROADCAST + QREG_QSTATUS, 0);
+    ring_write(REG_BIST_RESULT, 'h3FF);
+    check_register(REG_BIST_RESULT, 'h3FF, 0, "BIST_RESULT after a write");
+    check_register(REG_COMMAND, -1, 0, "COMMAND reads as zero");
+
+    wait_fabric(6000);
+    drain(3000);
+    check_register(REG_FSTATUS, 'h1F, 'h10, "front end idle after drain");
+  endtask
+
+  // -------------------------------------------------------------------- BIST
+  task automatic test_bist();
+    bit [31:0] value;
+    longint    started;
+    longint    finished;
+    int        handshakes_seen;
+
+    watchdog_limit = 30000;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 60);
+    for (int k = 0; k < 4; k++) begin
+      void'(read_line(make_line(k % 2, k, 11, 16 * k), 0));
+    end
+    drain(1000);
+    random_traffic(300, 50, 3, 8, 4);
+    wait_accepted(u_fabric.accepted + 40, 2000);
+
+    // refusals in live traffic
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    check_register(REG_STATUS, STATUS_BIST_REFUSED | STATUS_BIST_BUSY, STATUS_BIST_REFUSED, "BIST start in traffic");
+    ring_write(REG_STATUS, STATUS_BIST_REFUSED);
+    check_register(REG_STATUS, STATUS_BIST_REFUSED, 0, "BIST_REFUSED after write-one-to-clear");
+    ring_write(REG_CTRL, CTRL_START | CTRL_BIST_MODE);
+    check_register(REG_CTRL, 'hF, CTRL_START, "BIST_MODE written in traffic");
+    wait_fabric(4000);
+
+    // drained test freeze
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    poll_status(STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, 4000, "test freeze");
+    if (mcs_tb_model_pkg::pending_count != 0) begin
+      fail($sformatf("TEST_FROZEN with %0d sectors still queued", mcs_tb_model_pkg::pending_count));
+    end
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    check_register(REG_STATUS, STATUS_BIST_REFUSED | STATUS_BIST_BUSY, STATUS_BIST_REFUSED, "BIST start without BIST_MODE");
+    ring_write(REG_STATUS, STATUS_BIST_REFUSED);
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE | CTRL_BIST_MODE);
+    check_register(REG_CTRL, 'hF, CTRL_START | CTRL_TEST_FREEZE | CTRL_BIST_MODE, "BIST_MODE in a test freeze");
+
+    // clean BIST run
+    handshakes_seen = handshakes;
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    started = cycle;
+    check_register(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_BUSY, "BIST running");
+    ring_write(REG_COMMAND, COMMAND_FSP_SWITCH);
+    check_register(REG_STATUS, STATUS_SWITCH_REFUSED | STATUS_SWITCH_BUSY, STATUS_SWITCH_REFUSED, "switch during BIST");
+    ring_write(REG_STATUS, STATUS_SWITCH_REFUSED);
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    check_register(REG_STATUS, STATUS_BIST_REFUSED | STATUS_BIST_BUSY, STATUS_BIST_REFUSED | STATUS_BIST_BUSY,
+                   "BIST start during BIST");
+    ring_write(REG_STATUS, STATUS_BIST_REFUSED);
+    ring_write(REG_CTRL, CTRL_START);
+    check_register(REG_CTRL, 'hF, CTRL_START | CTRL_TEST_FREEZE | CTRL_BIST_MODE, "mode bits written during BIST");
+    poll_status(STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 12000, "BIST run");
+    finished = cycle;
+    mcs_tb_model_pkg::cache_cleared();
+    if (handshakes != handshakes_seen) begin
+      fail("a frequency handshake ran during BIST");
+    end
+    check_register(REG_BIST_RESULT, 'h3FF, 0, "clean BIST run");
+    ring_read(REG_BIST_CYCLES, value);
+    $display("FIGURE bist_cycles %0d", value);
+    if (value > 10000 || value < 1000 || longint'(value) > finished - started) begin
+      fail($sformatf("BIST_CYCLES %0d, measured at most %0d", value, finished - started));
+    end
+    check_register(REG_FBIST, 'hF, 'h2, "front-end BIST status");
+    for (int s = 0; s < 4; s++) begin
+      check_register(qsched_register(s, QREG_QBIST), 'hF, 'h2, $sformatf("queue-scheduler %0d BIST status", s));
+    end
+
+    // freeze held by BIST_MODE
+    ring_write(REG_CTRL, CTRL_START | CTRL_BIST_MODE);
+    check_register(REG_STATUS, STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, "freeze clear with BIST_MODE set");
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    ring_write(REG_CTRL, CTRL_START);
+    poll_status(STATUS_RELEASED, STATUS_RELEASED, 3000, "release after BIST");
+
+    // first accesses after BIST
+    for (int k = 0; k < 4; k++) begin
+      void'(read_line(make_line(k % 2, k, 11, 16 * k + 1), 0));
+      void'(write_line(make_line(k % 2, k, 11, 16 * k + 2), 0, 0));
+    end
+    random_traffic(100, 50, 3, 8, 4);
+    wait_fabric(4000);
+    drain(3000);
+  endtask
+
+  task automatic test_bist_fault();
+    bit [31:0] value;
+    string     partition;
+    string     macro;
+
+    watchdog_limit = 90000;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    poll_status(STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, 3000, "test freeze");
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE | CTRL_BIST_MODE);
+
+    for (int k = 0; k < 10; k++) begin
+      if (k < 2) begin
+        partition = "u_frontend";
+        macro     = (k == 0) ? "u_meta_data_ram" : "u_meta_tag_ram";
+      end else begin
+        partition = $sformatf("u_qsched%0d", (k - 2) / 2);
+        macro     = (k % 2 == 0) ? "u_payload_rf" : "u_wdata_ram";
+      end
+      mcs_sram_fault_pkg::fault_partition = partition;
+      mcs_sram_fault_pkg::fault_macro     = macro;
+      mcs_sram_fault_pkg::fault_bit       = (7 * k + 3) % 32;
+      ring_write(REG_COMMAND, COMMAND_BIST_START);
+      poll_status(STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 12000, $sformatf("BIST run %0d", k));
+      ring_read(REG_BIST_RESULT, value);
+      if ((value & 'h3FF) != (1 << k)) begin
+        fail($sformatf("stuck bit %0d in %s.%s: BIST_RESULT %h", mcs_sram_fault_pkg::fault_bit, partition, macro, value));
+      end else begin
+        note($sformatf("BIST_RESULT %h with a stuck bit in %s %s", value, partition, macro));
+      end
+    end
+
+    mcs_sram_fault_pkg::fault_partition = "";
+    mcs_sram_fault_pkg::fault_macro     = "";
+  endtask
+
+  // ----------------------------------------------------------------- refresh
+  task automatic test_refresh();
+    int     writer;
+    longint accepted;
+    longint issued;
+    int     refreshes_seen [4];
+    int     bound;
+
+    watchdog_limit = 30000;
+    start_block(1'b0, profile_refresh);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 60);
+    for (int group = 0; group < 4; group++) begin
+      void'(read_line(make_line(0, 1, 5, 16 * group), 0));
+    end
+    void'(read_line(make_line(0, 2, 7, 0), 0));
+    drain(1000);
+
+    // age limit
+    for (int i = 0; i < 200; i++) begin
+      void'(read_line(make_line(0, 1, 5, i % 60), 0));
+    end
+    writer = write_line(make_line(0, 2, 7, 3), 0, 0);
+    void'(read_line(make_line(0, 2, 7, 3), 0));
+    for (int i = 0; i < 1400; i++) begin
+      void'(read_line(make_line(0, 1, 5, i % 60), 0));
+    end
+    wait_fabric(8000);
+    drain(3000);
+    accepted = mcs_tb_model_pkg::request_accepted(writer);
+    issued   = mcs_tb_model_pkg::request_issued(writer);
+    bound    = timing(T_AGE) + 2 * QUEUE_DEPTH + 100;
+    note($sformatf("old write waited %0d cycles under the read stream", issued - accepted));
+    if (issued < 0 || issued - accepted > bound) begin
+      fail($sformatf("old write issued %0d cycles after acceptance, bound %0d", issued - accepted, bound));
+    end
+
+    // short refresh interval
+    write_timing(T_REFI, 160, 1'b0);
+    write_timing(T_AGE, 512, 1'b0);
+    frequency_switch(4000);
+    random_traffic(200, 40, 3, 8, 4);
+    wait_fabric(6000);
+    drain(3000);
+
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    poll_status(STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, 3000, "test freeze");
+    for (int s = 0; s < 4; s++) begin
+      refreshes_seen[s] = refresh_count[s];
+    end
+    repeat (2000) @(negedge clk);
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("sub-channel %0d: %0d REF in 2,000 frozen cycles", s, refresh_count[s] - refreshes_seen[s]));
+      if (refresh_count[s] - refreshes_seen[s] < 2000 / 160 - 8) begin
+        fail($sformatf("sub-channel %0d issued %0d REF while frozen", s, refresh_count[s] - refreshes_seen[s]));
+      end
+    end
+    ring_write(REG_CTRL, CTRL_START);
+    poll_status(STATUS_RELEASED, STATUS_RELEASED, 3000, "release after the test freeze");
+    random_traffic(100, 40, 3, 8, 4);
+    wait_fabric(3000);
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------- start
+  task automatic test_start();
+    int checked [4] = '{T_RCD, T_RTW, T_REFI, T_AGE};
+
+    watchdog_limit = 30000;
+    phy_answer_delay = 1;
+    phy_switch_delay = 2;
+
+    // nothing before START
+    random_traffic(40, 30, 2, 8, 2);
+    repeat (1500) @(negedge clk);
+    check_register(REG_STATUS, STATUS_RELEASED | STATUS_FROZEN, STATUS_FROZEN, "before START");
+    check_register(REG_CTRL, 'hF, 0, "CTRL after reset");
+    ring_write(REG_COMMAND, COMMAND_FSP_SWITCH);
+    check_register(REG_STATUS, STATUS_SWITCH_REFUSED | STATUS_SWITCH_BUSY, STATUS_SWITCH_REFUSED, "switch before START");
+    ring_write(REG_STATUS, STATUS_SWITCH_REFUSED);
+    if (handshakes != 0) begin
+      fail("a frequency handshake ran before START");
+    end
+    if (u_fabric.accepted != 0) begin
+      fail("requests accepted before START");
+    end
+
+    // timing sets before START
+    for (int k = 0; k < TIMINGS; k++) begin
+      write_timing(k, PROFILE_FULL[k], 1'b1);
+    end
+    foreach (checked[k]) begin
+      check_register(qsched_register(0, checked[k]), 'hFFF, PROFILE_FULL[checked[k]], "set written before START");
+      check_register(qsched_register(3, QREG_ACTIVE + checked[k]), 'hFFF, PROFILE_FULL[checked[k]],
+                     "active set written before START");
+    end
+    start_sent = 1'b1;
+    ring_write(REG_CTRL, CTRL_START);
+    wait_release(3000);
+
+    // inactive set after START
+    write_timing(T_RCD, 12, 1'b0);
+    check_register(qsched_register(1, T_RCD), 'hFFF, 12, "inactive set after START");
+    check_register(qsched_register(1, QREG_ACTIVE + T_RCD), 'hFFF, PROFILE_FULL[T_RCD], "active set after START");
+    random_traffic(300, 40, 3, 8, 4);
+    wait_fabric(6000);
+    drain(3000);
+
+    // START right after reset
+    core_reset(20);
+    random_traffic(60, 40, 3, 8, 4);
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    random_traffic(200, 40, 3, 8, 4);
+    wait_fabric(6000);
+    drain(3000);
+  endtask
+
+  // =================================================================== run
+  initial begin
+    int seed;
+    int efficient;
+
+    seed      = 1;
+    efficient = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("efficiency=%d", efficient));
+    seed_random(seed);
+    reset_timing();
+
+    // resets from time zero
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    core_in_reset = 1'b1;
+    ring_in_reset = 1'b1;
+    core_fall     = 0;
+    repeat (24) @(negedge clk);
+    #(period_ns * 0.2);
+    release_core();
+    repeat (18) @(negedge ring_clk);
+    #1.0;
+    ring_rst_n    = 1'b1;
+    ring_in_reset = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    note($sformatf("test %s, seed %0d", test_name, seed));
+
+    case (test_name)
+      "workload":   test_workload();
+      "mixed":      test_mixed(efficient != 0);
+      "writes":     test_writes();
+      "misses":     test_misses();
+      "fsp":        test_fsp();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      "refresh":    test_refresh();
+      "start":      test_start();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -120,7 +120,7 @@ Code  Kind          Meaning
 0     tag ok        data read, the request's tag equals the cached allocation tag
 1     tag fail      data read, the tags differ
 2     unchecked     data read, the line's metadata was not cached at lookup
-3     metadata      metadata read, rdc_id holds the miss-table index in bits 3:0
+3     metadata      metadata read, rdc_id holds the miss-table index in bits 3:0 and zero above
 ===== ============= ============================================================
 
 Metadata is 4-bit allocation tags, 16 lines to a 64-bit word. The word that
@@ -128,8 +128,14 @@ covers a line lies in bits 63:0 of column 60 + (column bits 5:4) of the same
 pair, bank and row, on sub-channel 2p + (row bit 0). Within the word, the tag
 of the line with column c lies at bits 4(c mod 16) + 3 to 4(c mod 16).
 
+The metadata cache is direct mapped with 256 sets. The set of a line is
+{column bits 5:4, bank, pair, row bit 0}, and the cache tag is row bits 15:1.
+
 The read-return block must send the fill of a metadata read within 512 cycles
-of its report on ``rdc_*``.
+of its report on ``rdc_*``. A fill is seen by every request accepted on the
+port from the cycle before the fill onwards. A fill that arrives while
+CTRL.BIST_MODE is 1 is held in its miss-table entry and written after the
+run.
 
 2.4 DFI command and write data (south edge)
 -------------------------------------------
@@ -168,7 +174,9 @@ Code  Name   Fields used
 
 In standard mode sub-channel n drives port n, with ``dfiN_cmd_target`` equal
 to n mod 2. Sub-channel 2p may issue only on even cycles and sub-channel
-2p + 1 only on odd cycles, counted from the release after reset. In efficiency
+2p + 1 only on odd cycles. Cycle 0 is the first cycle in which
+``fab_req_ready`` can be high after the release that follows a core reset.
+The PREA of the start sequence comes before that cycle and keeps no parity. In efficiency
 mode both sub-channels of pair p issue on port 2p, ``dfiN_cmd_target`` names
 the sub-channel, and port 2p + 1 carries no command. In either mode a
 sub-channel issues at most one command in any two consecutive cycles.
@@ -181,6 +189,7 @@ follows. The data bits fill the positions 1 to 71 of a codeword that are not
 powers of two, in rising order (d[0] at position 3). Check bit i, for i from 0
 to 6, is the exclusive OR of the data bits whose position has bit i set.
 Check bit 7 is the exclusive OR of all 64 data bits and check bits 0 to 6.
+Check bit i of byte k lies at bit 256 + 8k + i of the port.
 
 The handshake is four-phase. The block drives ``dfi_frequency`` and raises
 ``dfi_init_start``. The PHY lowers ``dfi_init_complete``, switches, and raises
@@ -237,7 +246,7 @@ Address   Name          Access Description
 0x0000    CTRL          RW     control, table 6
 0x0001    COMMAND       W      commands, table 7, reads as zero
 0x0002    STATUS        R/W1C  status, table 8
-0x0003    BIST_RESULT   R      bit k set when macro k failed its last run, table 10
+0x0003    BIST_RESULT   R      bit k set when macro k failed its last run, table 12
 0x0004    BIST_CYCLES   R      clk cycles of the last BIST run, start to last done
 ========= ============= ====== ==================================================
 
@@ -246,9 +255,9 @@ Table 6 gives the CTRL fields.
 ==== ============ ===== ===============================================================
 Bit  Field        Reset Meaning
 ==== ============ ===== ===============================================================
-0    START        0     set by software once the timing sets are written; starts the release after reset
+0    START        0     set by software once the timing sets are written; starts the release after reset; later writes have no effect until the next core reset
 1    EFFICIENCY   0     command-bus mode, 1 for efficiency mode; a write changes it only while STATUS.FROZEN is 1
-2    TEST_FREEZE  0     test freeze request; a clear takes effect only while BIST_MODE is 0 and no BIST run is busy
+2    TEST_FREEZE  0     test freeze request; a clear takes effect only while BIST_MODE is already 0 and no BIST run is busy
 3    BIST_MODE    0     selects the BIST collars; a write changes it only while STATUS.TEST_FROZEN is 1 and no BIST run is busy
 ==== ============ ===== ===============================================================
 
@@ -326,7 +335,7 @@ Table 11 gives the front-end registers.
 =========== ============== ====== ==================================================
 Register    Name           Access Description
 =========== ============== ====== ==================================================
-0x00        FSTATUS        R      bits 3:0 miss-table entries in use, bit 4 front end idle
+0x00        FSTATUS        R      bits 3:0 miss-table entries in use, bit 4 no request in the front end's pipeline or queue
 0x01        FBIST          R      bit 0 busy, bit 1 done, bit 2 256x64 failed, bit 3 256x32 failed
 =========== ============== ====== ==================================================
 
@@ -426,12 +435,17 @@ BIST_MODE and then TEST_FREEZE to release traffic.
 4.6 Reset of one clock domain alone
 -----------------------------------
 
-A core reset alone clears every core register. Commands already on a DFI port
-complete with their write data and their completion report. The ring keeps
-passing flits and answers accesses to core registers with an error response.
-A request that the ring had raised before the reset is answered with an error
-response and is not executed. No fabric port accepts a transfer until the
-release of section 4.1.
+A core reset alone clears every core register. ``fab_req_ready`` and
+``fab_wdat_ready`` are low from the fourth ``clk`` edge after ``rst_n`` falls.
+Commands already on a DFI port complete with their write data and their
+completion report. The ring keeps passing flits and answers accesses to core
+registers with an error response. A request that the ring had raised before the
+reset is answered with an error response and is not executed. A reset too
+short for the ring side to see can let an access complete normally before it,
+but never after it. No fabric port accepts a transfer until the release of
+section 4.1. The DRAM gets no refresh between a core reset and that release.
 
-A ring reset alone clears the ring node. ``ring_out_valid`` is low during the
-reset, an access in progress is lost, and the core keeps serving traffic.
+A ring reset alone clears the ring node. ``ring_out_valid`` is low from the
+third ``ring_clk`` edge after ``ring_rst_n`` falls, an access in progress is
+lost, and the core keeps serving traffic. The node takes flits again from the
+third ``ring_clk`` edge after ``ring_rst_n`` rises.

@@ -18,17 +18,12 @@ module mcs_bist_collar #(
   output logic              bist_fail
 );
 
-  // background pattern
-  logic [WIDTH-1:0] checker_pattern;
-  always_comb begin
-    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      checker_pattern[bit_index] = bit_index[0];
-    end
-  end
+  // background pattern, odd bits set
+  localparam logic [WIDTH-1:0] CHECKER_PATTERN = {(WIDTH / 2){2'b10}};
 
   function automatic logic [WIDTH-1:0] pattern(input logic checkerboard, input logic invert, input logic row_odd);
     logic [WIDTH-1:0] value;
-    value = checkerboard ? (checker_pattern ^ {WIDTH{row_odd}}) : '0;
+    value = checkerboard ? (CHECKER_PATTERN ^ {WIDTH{row_odd}}) : '0;
     return value ^ {WIDTH{invert}};
   endfunction
 

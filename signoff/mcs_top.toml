@@ -64,3 +64,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# ============================================================================
+# Own checks seen failing
+# ============================================================================
+[[fault]]
+patch   = "tests/cases/xcheck_lost_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"

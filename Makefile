@@ -1,0 +1,53 @@
+# ============================================================================
+# Makefile : Pontedera-MCS build, checks and sign-off
+# ============================================================================
+SHELL     := /bin/bash
+NUM_CORES ?= 4
+FLOW      := $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES)
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS := tb/models/mcs_sram_fault_pkg.sv tb/models/asap7_icg.sv \
+               tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv \
+               tb/models/fakeram7_256x32.sv tb/models/fakeregfile_64x64.sv
+
+.PHONY: help ci model xcheck signoff place synth
+
+help:
+	@echo "make ci        checks of every landing (the CI entry)"
+	@echo "make place     every partition through placement"
+	@echo "make xcheck    four-state check of control outputs after reset (Icarus)"
+	@echo "make model     Murphi models of the protocol (outside CI)"
+	@echo "make signoff   every level from a clean checkout, then signoff and the own checks"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci:
+	scripts/ci.sh
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+model:
+	$(MAKE) -C model
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/xcheck.vvp -s mcs_xcheck_tb \
+	  $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/mcs_xcheck_tb.sv 2> build/xcheck/compile.log
+	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/run.log
+	grep -q "^XCHECK PASS" build/xcheck/run.log
+
+# ============================================================================
+# Implementation
+# ============================================================================
+synth:
+	$(FLOW) LEVEL=mcs_qsched flow-synth
+	$(FLOW) LEVEL=mcs_frontend flow-synth
+
+place:
+	$(FLOW) LEVEL=mcs_qsched flow-place
+	$(FLOW) LEVEL=mcs_frontend flow-place

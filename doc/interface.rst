@@ -192,7 +192,7 @@ Check bit 7 is the exclusive OR of all 64 data bits and check bits 0 to 6.
 Check bit i of byte k lies at bit 256 + 8k + i of the port.
 
 The handshake is four-phase. The block drives ``dfi_frequency`` and raises
-``dfi_init_start``. The PHY lowers ``dfi_init_complete``, switches, and raises
+``dfi_init_start``, only while ``dfi_init_complete`` is high. The PHY lowers ``dfi_init_complete``, switches, and raises
 it again. On that rising edge the block lowers ``dfi_init_start``.
 
 2.5 Register ring (west edge)
@@ -382,6 +382,9 @@ different sectors may issue in any order.
 Each sub-channel issues REF once every tREFI cycles on average, from the
 release after reset on, also while the block is frozen. It first closes its
 open banks with PRE, and issues no other command for tRFC cycles after REF.
+No REF is issued between a metadata read and its data command, nor from the
+PREA of a switch until its release. Refreshes held back in that time are
+issued after it, at most eight being owed.
 
 Every request looks up the metadata cache. A hit checks a read's tag and
 reports tag ok or tag fail. A miss reports its data reads as unchecked and
@@ -395,22 +398,22 @@ read reports the miss-table index in ``rdc_id``. Its fill writes the cache.
 
 Table 13 states the outcome wherever requests meet on one address or resource.
 
-============================================= ==========================================================
-Case                                          Outcome
-============================================= ==========================================================
-two requests to one 32-byte sector            issue in acceptance order, reads and writes alike
-requests to different sectors                 order is free
-a miss to a line whose metadata is pending    no second metadata read, the sector is unchecked
-a fill against lookups of the same line       a lookup in the fill's cycle or later sees the filled tag
-a fill to an index that is not waiting        discarded
-a write beat against a granted write's read   the read goes first, the beat is stored one cycle later, data stays correct
-a ring access during a core reset             error response, not executed
-a ring access raised across a core reset      error response, not executed
-BIST start during traffic                     refused, STATUS.BIST_REFUSED
-a switch requested during BIST                refused, STATUS.SWITCH_REFUSED
-BIST_MODE written outside a drained test freeze  ignored
-both sub-channels of a pair nominate together round robin, each gets half of the slots
-============================================= ==========================================================
+============================================== ===========================================================================
+Case                                           Outcome
+============================================== ===========================================================================
+two requests to one 32-byte sector             issue in acceptance order, reads and writes alike
+requests to different sectors                  order is free
+a miss to a line whose metadata is pending     no second metadata read, the sector is unchecked
+a fill against lookups of the same line        a request accepted from the cycle before the fill on sees the filled tag
+a fill to an index that is not waiting         discarded
+a write beat against a granted write's read    the read goes first, the beat is stored one cycle later, data stays correct
+a ring access during a core reset              error response, not executed
+a ring access raised across a core reset       error response, not executed
+BIST start during traffic                      refused, STATUS.BIST_REFUSED
+a switch requested during BIST                 refused, STATUS.SWITCH_REFUSED
+BIST_MODE written outside a drained freeze     ignored
+both sub-channels of a pair nominate together  round robin, each gets half of the slots
+============================================== ===========================================================================
 
 4.4 Frequency-set switch
 ------------------------

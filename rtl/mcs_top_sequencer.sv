@@ -119,8 +119,10 @@ module mcs_top_sequencer (
       dfi_frequency  <= 1'b0;
     end else begin
       case (state)
+        // A core reset can cut a handshake that the PHY is still answering,
+        // so a new one starts only while dfi_init_complete is high.
         STATE_RESET: begin
-          if (started && !fill_discard) begin
+          if (started && !fill_discard && init_complete_q) begin
             state          <= STATE_INIT_FALL;
             dfi_init_start <= 1'b1;
           end
@@ -146,7 +148,7 @@ module mcs_top_sequencer (
         end
 
         STATE_CLOSE: begin
-          if (banks_closed == 4'hF) begin
+          if ((banks_closed == 4'hF) && (!switching || init_complete_q)) begin
             close_all <= 1'b0;
             if (switching) begin
               state          <= STATE_INIT_FALL;

@@ -1,0 +1,34 @@
+# ============================================================================
+# pdn.tcl : top-level power grid, rails, M7 straps and M8/M9 mesh
+# ============================================================================
+
+# ---------------------------------------------------------------- connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+# Rails in the strips and channels, M7 straps over the whole block and the
+# M8/M9 mesh, whose M9 straps are the block's supply pins. The M7 pitch of
+# 4.32 um puts a strap of each net on every row of the 5 um rows beside the
+# front end.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20   -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25   -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# pdngen's default cut pitch between M8 and M9 breaks the deck's via rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------- partitions
+# The partitions' supply pins are their M6 straps, which the M7 straps cross.
+# pdngen's default V6 arrays are too dense for the deck, hence the cut pitch.
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells {mcs_qsched mcs_frontend} -orient {R0 MY}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,186 @@
+# ============================================================================
+# post_gpl.tcl : stitch the top's own chains after global placement
+# ============================================================================
+# The partitions' chains already reach scan_in[89:0] and scan_out[89:0]
+# through the RTL. The top's own flops take chains 90 to 99: chain 99 holds
+# the ring_clk flops and the others the clk flops, cut into strips west to
+# east. Each clk chain runs east along the south strip of its slice and back
+# west along the north strip.
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set first_chain 90
+set ring_chain  99
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer beside the port, as the flow's port buffering gives every other
+# port. Detailed placement legalises it later.
+proc port_buffer {name input_net bterm} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  lassign [center_of [$bterm getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
+# ============================================================================
+# Flops by clock domain
+# ============================================================================
+# The top has no clock gates, so each flop's clock comes from a clock port,
+# at most through the port's buffers, until the tree is built.
+proc clock_port_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_port_of [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $clock]} {
+    utl::error FLW 951 "post_gpl.tcl: [$inst getName] is not clocked from clk or ring_clk"
+  }
+  dict lappend domains $clock [list $inst {*}[center_of [$inst getBBox]]]
+}
+
+# ============================================================================
+# Chain order
+# ============================================================================
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# east along the south half of a slice, back west along its north half
+proc loop_order {flops die_middle} {
+  set south {}
+  set north {}
+  foreach flop $flops {
+    if {[lindex $flop 2] < $die_middle} {
+      lappend south $flop
+    } else {
+      lappend north $flop
+    }
+  }
+  set order [concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
+  return [lmap entry $order {lindex $entry 0}]
+}
+
+set chain_flops [dict create]
+set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
+set clk_chains [expr {$ring_chain - $first_chain}]
+set length [expr {([llength $clk_flops] + $clk_chains - 1) / $clk_chains}]
+for {set k 0} {$k < $clk_chains} {incr k} {
+  set slice [lrange $clk_flops [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
+  dict set chain_flops [expr {$first_chain + $k}] [loop_order $slice $die_middle]
+}
+dict set chain_flops $ring_chain [loop_order [dict get $domains ring_clk] $die_middle]
+
+# ============================================================================
+# Stitch
+# ============================================================================
+dict for {k order} $chain_flops {
+  if {[llength $order] > 400} {
+    utl::error FLW 952 "post_gpl.tcl: chain $k holds [llength $order] flops, over 400"
+  }
+
+  # A chain must not end on a synchronizer's first stage.
+  if {[string match *sync_stage1* [[lindex $order end] getName]]} {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+
+  # ---------------------------------------------------------------- scan_in
+  set scan_in  [$block findBTerm "scan_in\[$k\]"]
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$k"]
+    $scan_in connect $port_net
+  }
+  set net ""
+  foreach iterm [$port_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$net eq ""} {
+    set net [port_buffer "scan_in_buffer_$k" $port_net $scan_in]
+  }
+
+  # ---------------------------------------------------------------- flops
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      utl::error FLW 953 "post_gpl.tcl: [$flop getName] is already on a chain"
+    }
+    $scan_input connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $net
+    }
+  }
+
+  # ---------------------------------------------------------------- scan_out
+  # The RTL ties scan_out low. Follow the port back through its buffers to
+  # the tie cell, and feed the first buffer, or the port, from the chain.
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  set port_net [$scan_out getNet]
+  set load $scan_out
+  set driver NULL
+  if {$port_net ne "NULL"} {
+    set driver [driver_of $port_net]
+  }
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set load [[$driver getInst] findITerm A]
+    set driver [driver_of [$load getNet]]
+  }
+  if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 954 "post_gpl.tcl: scan_out\[$k\] is driven by [[$driver getInst] getName], not a tie"
+  }
+  set tie_net [$load getNet]
+  if {$tie_net ne "NULL"} {
+    $load disconnect
+  }
+  if {$load eq $scan_out} {
+    set net [port_buffer "scan_out_buffer_$k" $net $scan_out]
+  }
+  $load connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  utl::info FLW 955 "post_gpl.tcl: chain $k holds [llength $order] flops"
+}
+
+# Port buffers and timing-driven repair added cells since the power grid was
+# built, so their supply pins are joined here.
+global_connect

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stage.py : rerun a flow stage when its inputs' content changes
+# ============================================================================
+# A stage's hash covers the stage before it, the ORFS variables of its stage,
+# and the content of every file they name. File dates play no part.
+
+import argparse
+import hashlib
+import os
+import shlex
+import subprocess
+import sys
+
+import yaml
+
+
+def orfs_variables(orfs, objects_dir):
+    subprocess.run(shlex.split(orfs) + ["vars"], check=True, stdout=subprocess.DEVNULL)
+    values = {}
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    with open(os.path.join(objects_dir, "vars.sh")) as handle:
+        for line in handle:
+            if not line.startswith("export "):
+                continue
+            name, _, value = line[len("export "):].rstrip("\n").partition("=")
+            value = value.strip('"').replace("${FLOW_HOME}", flow_home)
+            values[name] = value
+    return values
+
+
+def stage_of_variables(flow_home):
+    with open(os.path.join(flow_home, "scripts", "variables.yaml")) as handle:
+        table = yaml.safe_load(handle)
+    return {name: entry.get("stages") for name, entry in table.items() if isinstance(entry, dict)}
+
+
+def file_digest(path, digest):
+    digest.update(path.encode())
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage")
+    parser.add_argument("--work", required=True, help="build folder of the level")
+    parser.add_argument("--orfs", required=True, help="ORFS make command line")
+    parser.add_argument("--orfs-stage", help="ORFS stage whose variables count")
+    parser.add_argument("--objects", help="ORFS objects folder of the level")
+    parser.add_argument("--after", help="stage whose hash this one includes")
+    parser.add_argument("--files", nargs="*", default=[])
+    parser.add_argument("--outputs", nargs="*", default=[])
+    arguments = sys.argv[1:]
+    split = arguments.index("--") if "--" in arguments else len(arguments)
+    options = parser.parse_args(arguments[:split])
+    command = arguments[split + 1:]
+
+    stamp_dir = os.path.join(options.work, "stamps")
+    os.makedirs(stamp_dir, exist_ok=True)
+    stamp = os.path.join(stamp_dir, options.stage + ".sha256")
+    digest = hashlib.sha256()
+    listing = []
+
+    # previous stage
+    if options.after:
+        previous = os.path.join(stamp_dir, options.after + ".sha256")
+        if not os.path.exists(previous):
+            sys.exit(f"stage {options.stage}: stage {options.after} has not run")
+        with open(previous) as handle:
+            digest.update(handle.read().encode())
+
+    # ORFS variables and the files they name
+    named_files = set()
+    if options.orfs_stage:
+        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+        values = orfs_variables(options.orfs, options.objects)
+        stages = stage_of_variables(flow_home)
+        for name in sorted(values):
+            wanted = stages.get(name)
+            if wanted and options.orfs_stage not in wanted and "All stages" not in wanted:
+                continue
+            # the project's own settings come in through --files
+            if name.endswith("_DIR") or name.startswith("MCS_") or name in ("WORK_HOME", "DESIGN_CONFIG"):
+                continue
+            digest.update(f"{name}={values[name]}\n".encode())
+            listing.append(f"{name}={values[name]}")
+            for word in values[name].split():
+                if os.path.isfile(word):
+                    named_files.add(os.path.abspath(word))
+        for path in sorted(named_files):
+            file_digest(path, digest)
+
+    for path in options.files:
+        file_digest(path, digest)
+    listing.extend(sorted(named_files | set(options.files)))
+
+    wanted_hash = digest.hexdigest()
+    outputs_present = all(os.path.exists(path) for path in options.outputs)
+    if os.path.exists(stamp) and outputs_present:
+        with open(stamp) as handle:
+            if handle.read().strip() == wanted_hash:
+                print(f"stage {options.stage}: inputs unchanged, kept")
+                return
+
+    # run
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    print(f"stage {options.stage}: running")
+    result = subprocess.run(command)
+    if result.returncode != 0:
+        sys.exit(result.returncode)
+    with open(stamp, "w") as handle:
+        handle.write(wanted_hash + "\n")
+    with open(stamp.replace(".sha256", ".inputs"), "w") as handle:
+        handle.write("\n".join(listing) + "\n")
+
+
+if __name__ == "__main__":
+    main()

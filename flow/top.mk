@@ -1,0 +1,59 @@
+# ============================================================================
+# top.mk : top-level flow through placement, and its checks
+# ============================================================================
+TOP_MK := $(lastword $(MAKEFILE_LIST))
+include $(dir $(TOP_MK))views.mk
+
+TOP_CORES   ?= 8
+TOP_RESULTS  = $(VIEW_ROOT)/mcs_top/results/asap7/mcs_top/base
+TOP_SIGNOFF  = $(VIEW_ROOT)/signoff
+
+# The partition flow's stages, run on the top
+TOP_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=mcs_top NUM_CORES=$(TOP_CORES)
+
+# ============================================================================
+# Stages
+# ============================================================================
+# Synthesis needs the partitions' LEFs, which the database takes in, so the
+# views come first. top-netlist stops after Yosys and needs no view.
+.PHONY: top-netlist top-netlist-stage top-synth top-floorplan top-gpl top-check-gpl top-place
+
+top-netlist:
+	$(MAKE) --no-print-directory -f flow/flow.mk -f $(TOP_MK) LEVEL=mcs_top NUM_CORES=$(TOP_CORES) top-netlist-stage
+
+# with the partition flow's settings in scope
+top-netlist-stage:
+	$(STAGE) netlist --orfs-stage synth --outputs $(LEVEL_RESULTS)/1_2_yosys.v -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys
+
+top-synth: views
+	$(TOP_FLOW) flow-synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) flow-floorplan
+
+top-gpl: top-floorplan
+	$(TOP_FLOW) flow-gpl
+
+top-check-gpl: top-gpl
+	$(TOP_FLOW) flow-check-gpl
+
+top-place: top-check-gpl
+	$(TOP_FLOW) flow-place
+
+# ============================================================================
+# Reports, picture and early sign-off
+# ============================================================================
+.PHONY: top-report top-picture top-early top-early-netlist
+
+top-report:
+	$(TOP_FLOW) flow-report
+
+top-picture:
+	$(TOP_FLOW) flow-picture
+
+top-early:
+	signoff run signoff/mcs_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_SIGNOFF)/top-early -j 4
+
+top-early-netlist:
+	signoff run signoff/mcs_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_SIGNOFF)/top-early-netlist -j 4

@@ -41,8 +41,8 @@ ring_clk        in    1     register-ring clock, 10 ns, asynchronous to clk
 ring_rst_n      in    1     ring reset, active low
 test_mode       in    1     1 in scan test, 0 in functional use and BIST
 scan_en         in    1     scan shift enable
-scan_in         in    100   scan chain inputs, one a chain
-scan_out        out   100   scan chain outputs, one a chain
+scan_in         in    104   scan chain inputs, one a chain
+scan_out        out   104   scan chain outputs, one a chain
 =============== ===== ===== =====================================================
 
 2.2 Fabric requests (north edge)

@@ -8,8 +8,8 @@ module mcs_frontend
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  scan_en,
-  input  logic [9:0]            scan_in,
-  output logic [9:0]            scan_out,
+  input  logic [15:0]           scan_in,
+  output logic [15:0]           scan_out,
 
   // BIST
   input  logic                  bist_mode,
@@ -72,7 +72,7 @@ module mcs_frontend
   // Chains are stitched after placement, so the RTL ties the outputs off.
   // verilator lint_off UNUSEDSIGNAL
   logic       scan_enable_unused;
-  logic [9:0] scan_in_unused;
+  logic [15:0] scan_in_unused;
   // verilator lint_on UNUSEDSIGNAL
 
   assign scan_enable_unused = scan_en;

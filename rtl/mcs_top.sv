@@ -10,8 +10,8 @@ module mcs_top
   input  logic                  ring_rst_n,
   input  logic                  test_mode,
   input  logic                  scan_en,
-  input  logic [99:0]           scan_in,
-  output logic [99:0]           scan_out,
+  input  logic [103:0]          scan_in,
+  output logic [103:0]          scan_out,
 
   // fabric requests
   input  logic                  fab_req_valid,
@@ -469,8 +469,8 @@ module mcs_top
     .rst_n         (partition_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[89:80]),
-    .scan_out      (scan_out[89:80]),
+    .scan_in       (scan_in[95:80]),
+    .scan_out      (scan_out[95:80]),
     .bist_mode     (bist_mode),
     .bist_start    (bist_start),
     .bist_busy     (fe_bist_busy),
@@ -657,6 +657,6 @@ module mcs_top
   );
 
   // The top's own chains are stitched by the flow.
-  assign scan_out[99:90] = 10'd0;
+  assign scan_out[103:96] = 8'd0;
 
 endmodule

@@ -20,7 +20,7 @@ module mcs_xcheck_tb;
   logic ring_rst_n = 1'b0;
 
   // every input is held at a known value; only the design's own state is unknown
-  logic [99:0]             scan_out;
+  logic [103:0]            scan_out;
   logic                    fab_req_ready;
   logic                    fab_wdat_ready;
   logic [3:0]              rdc_valid;

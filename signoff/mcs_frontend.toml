@@ -26,6 +26,17 @@ name = "shift"
 sdc  = ["constraints/mcs_frontend/mcs_frontend.sdc"]
 
 # ============================================================================
+# Port budgets of the partition
+# ============================================================================
+# Every front-end port is registered on this side, 50% each way.
+[[timing.port]]
+name       = "*"
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

@@ -2,7 +2,7 @@
 // mcs_qs_age_matrix.sv : arrival order of the entries and oldest pick
 // ============================================================================
 module mcs_qs_age_matrix #(
-  parameter int DEPTH = 64
+  parameter int DEPTH = 48
 ) (
   input  logic             clk,
   input  logic [DEPTH-1:0] load,
@@ -26,13 +26,15 @@ module mcs_qs_age_matrix #(
   // arrived_first is 1 when the first entry of the pair arrived before the
   // second. A loaded entry is younger than every other. A pair with an empty
   // entry never reaches the pick, so the triangle needs no reset.
-  always_ff @(posedge clk) begin
-    for (int first = 0; first < DEPTH; first++) begin
-      for (int second = first + 1; second < DEPTH; second++) begin
+  for (genvar first = 0; first < DEPTH; first++) begin : g_first
+    for (genvar second = first + 1; second < DEPTH; second++) begin : g_second
+      localparam int PAIR = pair_index(first, second);
+
+      always_ff @(posedge clk) begin
         if (load[first]) begin
-          arrived_first[pair_index(first, second)] <= 1'b0;
+          arrived_first[PAIR] <= 1'b0;
         end else if (load[second]) begin
-          arrived_first[pair_index(first, second)] <= 1'b1;
+          arrived_first[PAIR] <= 1'b1;
         end
       end
     end

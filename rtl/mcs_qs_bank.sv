@@ -107,9 +107,11 @@ module mcs_qs_bank
     end
   end
 
-  // open_row is read only while the bank is up
+  // open_row is read only while the bank is up. An ACT nominee finds its
+  // bank closed, and nothing else can open it before that ACT is granted, so
+  // the row loads without the late grant.
   always_ff @(posedge clk) begin
-    if (grant && nom_act) begin
+    if (nom_act) begin
       open_row <= nom_row;
     end
   end

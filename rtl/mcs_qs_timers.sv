@@ -34,8 +34,7 @@ module mcs_qs_timers (
 );
 
   // a count of k allows the command from k-1 edges on
-  localparam logic [11:0] HOLD_LEAD  = 12'd3;
-  localparam logic [11:0] READY_LEAD = 12'd4;
+  localparam logic [11:0] HOLD_LEAD = 12'd3;
 
   logic [11:0] read_after_write;
   logic [11:0] write_after_read;
@@ -50,8 +49,6 @@ module mcs_qs_timers (
   logic        rrd_ready;
   logic        rfc_ready;
   logic [3:0]  faw_ready;
-  logic [11:0] faw_count [4];
-  logic [11:0] faw_down  [4];
   logic [1:0]  faw_pointer;
   logic        column_load;
   logic        act_load;
@@ -116,33 +113,25 @@ module mcs_qs_timers (
     .ready      (rrd_ready)
   );
 
-  // one count per activate, faw_pointer names the fourth activate back
+  // one window per activate, faw_pointer names the fourth activate back
+  for (genvar slot = 0; slot < 4; slot++) begin : g_faw
+    mcs_qs_timer #(
+      .RAISE (1'b0)
+    ) u_faw (
+      .clk        (clk),
+      .rst        (rst),
+      .load       (act_load && faw_pointer == 2'(slot)),
+      .load_value (t_faw),
+      .count      (),
+      .ready      (faw_ready[slot])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       faw_pointer <= 2'd0;
-      for (int slot = 0; slot < 4; slot++) begin
-        faw_count[slot] <= 12'd0;
-        faw_ready[slot] <= 1'b1;
-      end
-    end else begin
-      if (act_load) begin
-        faw_pointer <= faw_pointer + 2'd1;
-      end
-      for (int slot = 0; slot < 4; slot++) begin
-        if (act_load && faw_pointer == 2'(slot)) begin
-          faw_count[slot] <= t_faw;
-          faw_ready[slot] <= (t_faw <= READY_LEAD);
-        end else begin
-          faw_count[slot] <= faw_down[slot];
-          faw_ready[slot] <= (faw_down[slot] <= READY_LEAD);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      faw_down[slot] = (faw_count[slot] == 12'd0) ? 12'd0 : faw_count[slot] - 12'd1;
+    end else if (act_load) begin
+      faw_pointer <= faw_pointer + 2'd1;
     end
   end
 

@@ -47,7 +47,6 @@ module mcs_qsched_sched
 );
 
   localparam int DEPTH    = QUEUE_DEPTH;
-  localparam int SLOTS    = 64;
   localparam int INDEX_W  = 6;
   localparam int TIMING_W = 12;
 
@@ -76,6 +75,7 @@ module mcs_qsched_sched
   logic [TIMING_W-1:0] t_rfc;
   logic [TIMING_W-1:0] t_refi;
   logic [TIMING_W-1:0] t_age;
+  logic [TIMING_W:0]   age_rounded;
   logic [TIMING_W-1:0] ras_after_rcd;
   logic [TIMING_W-1:0] age_period;
 
@@ -93,6 +93,10 @@ module mcs_qsched_sched
   assign t_refi = timing[T_REFI*TIMING_W +: TIMING_W];
   assign t_age  = timing[T_AGE*TIMING_W +: TIMING_W];
 
+  // The tick period is AGE / 4 rounded up, so four periods never fall short
+  // of AGE.
+  assign age_rounded = {1'b0, t_age} + 13'd3;
+
   // The set changes only while the queue is empty, so one cycle of delay on
   // derived values is harmless.
   always_ff @(posedge clk) begin
@@ -101,7 +105,7 @@ module mcs_qsched_sched
       age_period    <= 12'd1;
     end else begin
       ras_after_rcd <= (t_ras > t_rcd) ? t_ras - t_rcd : '0;
-      age_period    <= ((t_age >> 2) == '0) ? 12'd1 : t_age >> 2;
+      age_period    <= (t_age == '0) ? 12'd1 : TIMING_W'(age_rounded >> 2);
     end
   end
 
@@ -114,18 +118,25 @@ module mcs_qsched_sched
   logic [DEPTH-1:0]        entry_data_in;
   logic [DEPTH-1:0]        entry_sector_match;
   logic [DEPTH-1:0]        entry_aged;
+  logic [DEPTH-1:0]        entry_guarded;
   logic [DEPTH-1:0]        entry_read_hint;
   logic [DEPTH-1:0]        entry_write_hint;
+  logic [DEPTH-1:0]        entry_row_hint;
   logic [DEPTH-1:0]        entry_candidate;
   logic [DEPTH-1:0]        entry_read;
   logic [DEPTH-1:0]        entry_write_cmd;
   logic [DEPTH-1:0]        entry_act;
   logic [DEPTH-1:0]        entry_pre;
-  logic [DEPTH-1:0]        entry_write;
+  logic [DEPTH-1:0]        entry_data;
   logic [DEPTH-1:0]        entry_meta;
-  logic [BANK_W-1:0]       entry_bank [DEPTH];
-  logic [ROW_W-1:0]        entry_row  [DEPTH];
-  logic [COL_W-1:0]        entry_col  [DEPTH];
+  logic [DEPTH-1:0]        entry_write;
+  logic [DEPTH-1:0]        entry_column_write;
+  logic [DEPTH-1:0]        entry_data_ready;
+  logic [DEPTH-1:0]        entry_row_hit;
+  logic [COL_W-1:0]        entry_pick_col [DEPTH];
+  logic [BANK_W-1:0]       entry_bank     [DEPTH];
+  logic [ROW_W-1:0]        entry_row      [DEPTH];
+  logic [COL_W-1:0]        entry_col      [DEPTH];
 
   // banks
   logic [BANKS-1:0]        bank_column_ok;
@@ -147,11 +158,12 @@ module mcs_qsched_sched
   logic                    refresh_clear;
   logic                    refresh_mode;
 
-  // nominee register beyond the ports
-  logic                    nom_hold;
+  // nominee as seen inside the core
   logic                    nom_busy;
-  logic                    nom_write_entry;
-  logic [COL_W-1:0]        nom_data_col;
+  logic                    nom_hold;
+  logic [BANK_W-1:0]       nom_bank_int;
+  logic [ROW_W-1:0]        nom_row_int;
+  logic [INDEX_W-1:0]      nom_entry_int;
   logic [DEPTH-1:0]        nom_onehot;
   logic                    nom_is_act;
   logic                    nom_is_pre;
@@ -169,21 +181,18 @@ module mcs_qsched_sched
   // The free entry is chosen one edge ahead, so enq_entry leaves a register.
   // An offered entry stays free until it is taken, so the search skips it
   // and enq_valid only steers the update.
-  logic [SLOTS-1:0]        free_view;
-  logic [SLOTS-1:0]        free_next;
+  logic [DEPTH-1:0]        free_view;
+  logic [DEPTH-1:0]        free_next;
   logic [INDEX_W-1:0]      free_index_next;
   logic                    free_found_next;
-  logic [SLOTS-1:0]        free_onehot;
+  logic [DEPTH-1:0]        free_onehot;
   logic                    free_found;
 
-  always_comb begin
-    free_view            = '0;
-    free_view[DEPTH-1:0] = ~entry_valid & ~free_onehot[DEPTH-1:0];
-  end
+  assign free_view = ~entry_valid & ~free_onehot;
 
   mcs_qs_first_one #(
     .INDEX_W (INDEX_W),
-    .WIDTH   (SLOTS)
+    .WIDTH   (DEPTH)
   ) u_free (
     .bits   (free_view),
     .found  (free_found_next),
@@ -193,7 +202,7 @@ module mcs_qsched_sched
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_onehot <= SLOTS'(1);
+      free_onehot <= DEPTH'(1);
       free_found  <= 1'b1;
       enq_entry   <= '0;
     end else if (enq_valid || !free_found) begin
@@ -272,28 +281,88 @@ module mcs_qsched_sched
     end
   end
 
-  assign settle_pred_wait = settle_found & ~(grant & nom_is_data & (nom_entry == settle_pred));
+  assign settle_pred_wait = settle_found & ~(grant & nom_is_data & (nom_entry_int == settle_pred));
 
   // ==========================================================================
   // Age
   // ==========================================================================
   logic [TIMING_W-1:0]     age_count;
   logic                    age_tick;
-  logic                    age_mode;
+  logic                    aged_any;
+  logic                    guard_any;
+  logic                    age_search;
+  logic                    search_pick;
 
-  assign age_tick = age_count <= 12'd1;
+  assign age_tick  = age_count <= 12'd1;
+  assign guard_any = |entry_guarded;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       age_count <= 12'd1;
-      age_mode  <= 1'b0;
+    end else if (age_tick) begin
+      age_count <= age_period;
     end else begin
-      if (age_tick) begin
-        age_count <= age_period;
-      end else begin
-        age_count <= age_count - 12'd1;
+      age_count <= age_count - 12'd1;
+    end
+  end
+
+  // A search borrows one pick cycle, in which the candidates are the aged
+  // entries, to mark the oldest of them. The nominee register ignores that
+  // pick.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aged_any    <= 1'b0;
+      age_search  <= 1'b0;
+      search_pick <= 1'b0;
+    end else begin
+      aged_any    <= |entry_aged;
+      age_search  <= aged_any & ~guard_any & ~age_search & ~search_pick;
+      search_pick <= age_search;
+    end
+  end
+
+  // ==========================================================================
+  // Guarded entry
+  // ==========================================================================
+  // The next command of the guarded entry decides which commands of the
+  // other entries are held back. Nothing is held while its write data is
+  // still missing.
+  logic [DEPTH-1:0]        oldest;
+  logic [BANK_W-1:0]       pick_bank;
+  logic                    guard_hit_now;
+  logic                    guard_write_now;
+  logic                    guard_ready_now;
+  logic                    guard_closed_now;
+  logic                    guard_active;
+  logic [BANK_W-1:0]       guard_bank;
+  logic                    guard_column;
+  logic                    guard_pre;
+  logic                    guard_act;
+  logic                    guard_write;
+
+  assign guard_hit_now    = |(entry_guarded & entry_row_hit);
+  assign guard_write_now  = |(entry_guarded & entry_column_write);
+  assign guard_ready_now  = |(entry_guarded & entry_data_ready);
+  assign guard_closed_now = bank_closed[guard_bank];
+
+  // the bank comes from the pick of the search cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard_active <= 1'b0;
+      guard_bank   <= '0;
+      guard_column <= 1'b0;
+      guard_pre    <= 1'b0;
+      guard_act    <= 1'b0;
+      guard_write  <= 1'b0;
+    end else begin
+      guard_active <= guard_any & guard_ready_now;
+      guard_column <= guard_hit_now;
+      guard_pre    <= ~guard_hit_now & ~guard_closed_now;
+      guard_act    <= ~guard_hit_now & guard_closed_now;
+      guard_write  <= guard_write_now;
+      if (search_pick) begin
+        guard_bank <= pick_bank;
       end
-      age_mode <= |entry_aged;
     end
   end
 
@@ -301,8 +370,10 @@ module mcs_qsched_sched
   // Entries
   // ==========================================================================
   logic                    any_column;
+  logic                    row_go;
 
   assign any_column = ((|entry_read_hint) & read_ok) | ((|entry_write_hint) & write_ok);
+  assign row_go     = |entry_row_hint;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     mcs_qs_entry u_entry (
@@ -329,10 +400,9 @@ module mcs_qsched_sched
       .grant            (grant),
       .nom_busy         (nom_busy),
       .nom_onehot       (nom_onehot[e]),
-      .nom_bank         (nom_bank),
-      .nom_row          (nom_row),
-      .nom_entry        (nom_entry),
-      .nom_meta         (nom_meta),
+      .nom_bank         (nom_bank_int),
+      .nom_row          (nom_row_int),
+      .nom_entry        (nom_entry_int),
       .nom_data         (nom_is_data),
       .nom_act          (nom_is_act),
       .nom_pre          (nom_is_pre),
@@ -346,30 +416,44 @@ module mcs_qsched_sched
       .act_ok           (act_ok),
       .pre_ok           (pre_ok),
       .age_tick         (age_tick),
-      .age_mode         (age_mode),
-      .any_column       (any_column),
+      .age_search       (age_search),
+      .search_pick      (search_pick),
+      .picked           (oldest[e]),
+      .guard_active     (guard_active),
+      .guard_bank       (guard_bank),
+      .guard_column     (guard_column),
+      .guard_pre        (guard_pre),
+      .guard_act        (guard_act),
+      .guard_write      (guard_write),
       .aged             (entry_aged[e]),
+      .guarded          (entry_guarded[e]),
+      .any_column       (any_column),
+      .row_go           (row_go),
       .read_hint        (entry_read_hint[e]),
       .write_hint       (entry_write_hint[e]),
+      .row_hint         (entry_row_hint[e]),
       .valid            (entry_valid[e]),
       .candidate        (entry_candidate[e]),
       .pick_read        (entry_read[e]),
       .pick_write       (entry_write_cmd[e]),
       .pick_act         (entry_act[e]),
       .pick_pre         (entry_pre[e]),
+      .pick_data        (entry_data[e]),
+      .pick_meta        (entry_meta[e]),
+      .pick_col         (entry_pick_col[e]),
       .bank             (entry_bank[e]),
       .row              (entry_row[e]),
       .col              (entry_col[e]),
       .write            (entry_write[e]),
-      .meta_fetch       (entry_meta[e])
+      .column_write     (entry_column_write[e]),
+      .data_ready       (entry_data_ready[e]),
+      .row_hit          (entry_row_hit[e])
     );
   end
 
   // ==========================================================================
   // Oldest candidate
   // ==========================================================================
-  logic [DEPTH-1:0]        oldest;
-
   mcs_qs_age_matrix #(
     .DEPTH (DEPTH)
   ) u_age (
@@ -382,51 +466,43 @@ module mcs_qsched_sched
   // ==========================================================================
   // Pick fields
   // ==========================================================================
+  logic                    pick_valid;
   logic                    pick_read;
   logic                    pick_write_cmd;
   logic                    pick_act;
   logic                    pick_pre;
-  logic                    pick_valid;
-  logic                    pick_write;
+  logic                    pick_data;
   logic                    pick_meta;
-  logic [BANK_W-1:0]       pick_bank;
+  logic [2:0]              pick_command;
   logic [ROW_W-1:0]        pick_row_address;
   logic [COL_W-1:0]        pick_col;
   logic [INDEX_W-1:0]      pick_entry;
-  logic [DEPTH-1:0]        plane;
+
+  // Every candidate holds exactly one command, so the pick is valid whenever
+  // any entry is a candidate.
+  assign pick_valid = |entry_candidate;
 
   // one-hot AND-OR of the entry fields
   always_comb begin
-    pick_read      = |(oldest & entry_read);
-    pick_write_cmd = |(oldest & entry_write_cmd);
-    pick_act       = |(oldest & entry_act);
-    pick_pre       = |(oldest & entry_pre);
-    pick_write     = |(oldest & entry_write);
-    pick_meta      = |(oldest & entry_meta);
+    pick_read        = |(oldest & entry_read);
+    pick_write_cmd   = |(oldest & entry_write_cmd);
+    pick_act         = |(oldest & entry_act);
+    pick_pre         = |(oldest & entry_pre);
+    pick_data        = |(oldest & entry_data);
+    pick_meta        = |(oldest & entry_meta);
+    pick_command     = {pick_pre, pick_read | pick_write_cmd, pick_act | pick_write_cmd};
+    pick_bank        = '0;
+    pick_row_address = '0;
+    pick_col         = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      pick_bank        = pick_bank | (entry_bank[e] & {BANK_W{oldest[e]}});
+      pick_row_address = pick_row_address | (entry_row[e] & {ROW_W{oldest[e]}});
+      pick_col         = pick_col | (entry_pick_col[e] & {COL_W{oldest[e]}});
+    end
     for (int k = 0; k < INDEX_W; k++) begin
       pick_entry[k] = |(oldest & index_plane(k));
     end
-    for (int k = 0; k < BANK_W; k++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        plane[e] = entry_bank[e][k];
-      end
-      pick_bank[k] = |(oldest & plane);
-    end
-    for (int k = 0; k < ROW_W; k++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        plane[e] = entry_row[e][k];
-      end
-      pick_row_address[k] = |(oldest & plane);
-    end
-    for (int k = 0; k < COL_W; k++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        plane[e] = entry_col[e][k];
-      end
-      pick_col[k] = |(oldest & plane);
-    end
   end
-
-  assign pick_valid = pick_read | pick_write_cmd | pick_act | pick_pre;
 
   // ==========================================================================
   // Banks
@@ -449,7 +525,7 @@ module mcs_qsched_sched
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic aimed;
 
-    assign aimed = nom_bank == BANK_W'(b);
+    assign aimed = nom_bank_int == BANK_W'(b);
 
     mcs_qs_bank u_bank (
       .clk           (clk),
@@ -460,7 +536,7 @@ module mcs_qsched_sched
       .nom_act       (nom_is_act & aimed),
       .nom_pre       ((nom_is_pre & aimed) | nom_is_prea),
       .nom_column    (nom_column & aimed),
-      .nom_row       (nom_row),
+      .nom_row       (nom_row_int),
       .column_ok     (bank_column_ok[b]),
       .row_ok        (bank_row_ok[b]),
       .closed        (bank_closed[b]),
@@ -561,6 +637,10 @@ module mcs_qsched_sched
   // ==========================================================================
   // Nominee register
   // ==========================================================================
+  // The core keeps its own copy of the nominee, and the ports leave separate
+  // registers that nothing inside reads, so that they can be placed at the
+  // pins. The address fields of the core copy are qualified by the decoded
+  // command and need no reset.
   typedef struct packed {
     logic               valid;
     logic               hold;
@@ -570,8 +650,6 @@ module mcs_qsched_sched
     logic [COL_W-1:0]   col;
     logic [INDEX_W-1:0] entry;
     logic               meta;
-    logic               write_entry;
-    logic [COL_W-1:0]   data_col;
     logic [DEPTH-1:0]   onehot;
     logic               is_act;
     logic               is_pre;
@@ -582,82 +660,92 @@ module mcs_qsched_sched
     logic               is_data;
   } nominee_t;
 
-  nominee_t                nominee;
+  nominee_t                current;
   nominee_t                from_pick;
   nominee_t                from_other;
+  nominee_t                next;
+  logic                    nom_valid_int;
+  logic [COL_W-1:0]        nom_col_int;
+  logic                    nom_meta_int;
+  logic                    held_write;
+  logic [COL_W-1:0]        held_col;
   logic                    pick_allowed;
   logic                    take_pick;
   logic                    hold_ready;
 
-  assign nom_valid       = nominee.valid;
-  assign nom_hold        = nominee.hold;
-  assign nom_type        = nominee.command;
-  assign nom_bank        = nominee.bank;
-  assign nom_row         = nominee.row;
-  assign nom_col         = nominee.col;
-  assign nom_entry       = nominee.entry;
-  assign nom_meta        = nominee.meta;
-  assign nom_write_entry = nominee.write_entry;
-  assign nom_data_col    = nominee.data_col;
-  assign nom_onehot      = nominee.onehot;
-  assign nom_is_act      = nominee.is_act;
-  assign nom_is_pre      = nominee.is_pre;
-  assign nom_is_prea     = nominee.is_prea;
-  assign nom_is_ref      = nominee.is_ref;
-  assign nom_is_read     = nominee.is_read;
-  assign nom_is_write    = nominee.is_write;
-  assign nom_is_data     = nominee.is_data;
-
-  assign nom_busy      = nom_valid | nom_hold;
   assign nom_column    = nom_is_read | nom_is_write;
   assign nom_all_banks = nom_is_prea | nom_is_ref;
-  assign pick_allowed  = dram_ready & ~refresh_mode & ~prea_pending;
+  assign nom_meta_int  = nom_is_read & ~nom_is_data;
+  assign pick_allowed  = dram_ready & ~refresh_mode & ~prea_pending & ~search_pick;
   assign hold_ready    = dram_ready & (nom_is_write ? write_hold_ok : read_hold_ok);
+
+  always_comb begin
+    current          = '0;
+    current.valid    = nom_valid_int;
+    current.hold     = nom_hold;
+    current.command  = {nom_is_pre | nom_all_banks, nom_column | nom_is_ref, nom_is_act | nom_is_write | nom_is_prea};
+    current.bank     = nom_bank_int;
+    current.row      = nom_row_int;
+    current.col      = nom_col_int;
+    current.entry    = nom_entry_int;
+    current.meta     = nom_meta_int;
+    current.onehot   = nom_onehot;
+    current.is_act   = nom_is_act;
+    current.is_pre   = nom_is_pre;
+    current.is_prea  = nom_is_prea;
+    current.is_ref   = nom_is_ref;
+    current.is_read  = nom_is_read;
+    current.is_write = nom_is_write;
+    current.is_data  = nom_is_data;
+  end
+
+  // data command of the held entry, read back through its one-hot
+  always_comb begin
+    held_write = |(nom_onehot & entry_write);
+    held_col   = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      held_col = held_col | (entry_col[e] & {COL_W{nom_onehot[e]}});
+    end
+  end
 
   // The pick reaches the register through the last select only, and the
   // late grant steers that select.
-  assign take_pick = pick_allowed & ((grant & ~nom_meta) | ~nom_busy);
+  assign take_pick = pick_allowed & ((grant & ~nom_meta_int) | ~nom_busy);
 
-  // nominee from the pick, the one-hot left unqualified for nom_busy
   always_comb begin
-    from_pick             = '0;
-    from_pick.valid       = pick_valid;
-    from_pick.command     = {pick_pre, pick_read | pick_write_cmd, pick_act | pick_write_cmd};
-    from_pick.bank        = pick_bank;
-    from_pick.row         = pick_row_address;
-    from_pick.col         = pick_col;
-    from_pick.entry       = pick_entry;
-    from_pick.meta        = pick_read & pick_meta;
-    from_pick.write_entry = pick_write;
-    from_pick.data_col    = pick_col;
-    from_pick.onehot      = oldest;
-    from_pick.is_act      = pick_act;
-    from_pick.is_pre      = pick_pre;
-    from_pick.is_read     = pick_read;
-    from_pick.is_write    = pick_write_cmd;
-    from_pick.is_data     = (pick_read & ~pick_meta) | pick_write_cmd;
-    if (pick_meta) begin
-      from_pick.col = META_COL_BASE | {4'b0000, pick_col[5:4]};
-    end
+    from_pick          = '0;
+    from_pick.valid    = pick_valid;
+    from_pick.command  = pick_command;
+    from_pick.bank     = pick_bank;
+    from_pick.row      = pick_row_address;
+    from_pick.col      = pick_col;
+    from_pick.entry    = pick_entry;
+    from_pick.meta     = pick_meta;
+    from_pick.onehot   = oldest;
+    from_pick.is_act   = pick_act;
+    from_pick.is_pre   = pick_pre;
+    from_pick.is_read  = pick_read;
+    from_pick.is_write = pick_write_cmd;
+    from_pick.is_data  = pick_data;
   end
 
   // every other next state
   always_comb begin
-    from_other = nominee;
-    if (grant && nom_meta) begin
+    from_other = current;
+    if (grant && nom_meta_int) begin
       // metadata read issued, the entry stays with its data command
       from_other.valid    = 1'b0;
       from_other.hold     = 1'b1;
       from_other.meta     = 1'b0;
-      from_other.command  = nom_write_entry ? CMD_WR : CMD_RD;
-      from_other.col      = nom_data_col;
-      from_other.is_read  = ~nom_write_entry;
-      from_other.is_write = nom_write_entry;
+      from_other.command  = held_write ? CMD_WR : CMD_RD;
+      from_other.col      = held_col;
+      from_other.is_read  = ~held_write;
+      from_other.is_write = held_write;
       from_other.is_data  = 1'b1;
     end else if (grant || !nom_busy) begin
       // refresh and precharge-all load only into an empty register
-      from_other         = '0;
-      from_other.bank    = pre_bank;
+      from_other      = '0;
+      from_other.bank = pre_bank;
       if (!nom_busy && special_valid) begin
         from_other.valid   = 1'b1;
         from_other.command = special_type;
@@ -666,19 +754,84 @@ module mcs_qsched_sched
         from_other.is_ref  = special_type == CMD_REF;
       end
     end else if (nom_hold) begin
-      from_other.valid = nom_valid | hold_ready;
+      from_other.valid = nom_valid_int | hold_ready;
+    end
+  end
+
+  assign next = take_pick ? from_pick : from_other;
+
+  // core copy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nom_valid_int <= 1'b0;
+      nom_busy      <= 1'b0;
+      nom_hold      <= 1'b0;
+      nom_is_act    <= 1'b0;
+      nom_is_pre    <= 1'b0;
+      nom_is_prea   <= 1'b0;
+      nom_is_ref    <= 1'b0;
+      nom_is_read   <= 1'b0;
+      nom_is_write  <= 1'b0;
+      nom_is_data   <= 1'b0;
+    end else begin
+      nom_valid_int <= next.valid;
+      nom_busy      <= next.valid | next.hold;
+      nom_hold      <= next.hold;
+      nom_is_act    <= next.is_act;
+      nom_is_pre    <= next.is_pre;
+      nom_is_prea   <= next.is_prea;
+      nom_is_ref    <= next.is_ref;
+      nom_is_read   <= next.is_read;
+      nom_is_write  <= next.is_write;
+      nom_is_data   <= next.is_data;
     end
   end
 
   always_ff @(posedge clk) begin
+    nom_bank_int  <= next.bank;
+    nom_row_int   <= next.row;
+    nom_col_int   <= next.col;
+    nom_entry_int <= next.entry;
+    nom_onehot    <= next.onehot;
+  end
+
+  // Port registers hold the inverted value. The library flops have only an
+  // inverting output, so the port then leaves the flop without a gate.
+  logic                    port_valid_n;
+  logic [2:0]              port_type_n;
+  logic [BANK_W-1:0]       port_bank_n;
+  logic [ROW_W-1:0]        port_row_n;
+  logic [COL_W-1:0]        port_col_n;
+  logic [INDEX_W-1:0]      port_entry_n;
+  logic                    port_meta_n;
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      nominee <= '0;
-    end else if (take_pick) begin
-      nominee <= from_pick;
+      port_valid_n <= 1'b1;
+      port_type_n  <= ~CMD_NOP;
+      port_bank_n  <= '1;
+      port_row_n   <= '1;
+      port_col_n   <= '1;
+      port_entry_n <= '1;
+      port_meta_n  <= 1'b1;
     end else begin
-      nominee <= from_other;
+      port_valid_n <= ~next.valid;
+      port_type_n  <= ~next.command;
+      port_bank_n  <= ~next.bank;
+      port_row_n   <= ~next.row;
+      port_col_n   <= ~next.col;
+      port_entry_n <= ~next.entry;
+      port_meta_n  <= ~next.meta;
     end
   end
+
+  assign nom_valid = ~port_valid_n;
+  assign nom_type  = ~port_type_n;
+  assign nom_bank  = ~port_bank_n;
+  assign nom_row   = ~port_row_n;
+  assign nom_col   = ~port_col_n;
+  assign nom_entry = ~port_entry_n;
+  assign nom_meta  = ~port_meta_n;
 
   // ==========================================================================
   // Release and status
@@ -703,7 +856,7 @@ module mcs_qsched_sched
       queue_empty   <= 1'b1;
     end else begin
       release_valid <= grant & nom_is_data;
-      release_entry <= nom_entry;
+      release_entry <= nom_entry_int;
       occupancy     <= occupancy_next;
       queue_empty   <= occupancy_next == 7'd0;
     end

@@ -11,8 +11,10 @@ Pontedera-MCS design review
 
 The plan was reviewed before design work by working concrete cases through it
 step by step, first for ordinary operation (O), limits and mode changes (L)
-and budgets (B), and then in a second pass (R). Each finding's fix is part of
-the specification, and table 1 gives the test or run that covers it.
+and budgets (B), and then in a second pass (R). Later findings join the same
+table. Those of the protocol models are marked M, and those found by
+measurement on the RTL are marked A. Each finding's fix is part of the
+specification, and table 1 gives the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +92,12 @@ the specification, and table 1 gives the test or run that covers it.
      - core_reset
    * - L4
      - serious
-     - With a registered ``fab_req_ready``, four requests are in flight when
+     - With a registered ``fab_req_ready``, requests are still in flight when
        the last miss-table entry goes, and their metadata reads are lost.
-     - 12 entries with ready low at 4 free, and the same margin for credits
-       and fill slots.
+     - 12 entries. Six requests can be in flight, so ready falls at six free
+       entries, six free dispatch-queue slots or six credits, and
+       ``fab_wdat_ready`` at four free beat slots. The first margin of four
+       lost a metadata fetch in a unit run.
      - misses, with an assertion that the table never overflows
    * - L5
      - serious
@@ -115,16 +119,18 @@ the specification, and table 1 gives the test or run that covers it.
      - A full 64 by 64 age matrix and the write-path registers give about
        7,200 flops, which do not fit 112 by 90 um at 52%, and a 560 um die
        does not close.
-     - The age matrix is a triangle of 2,016 flops, and the partition widths
-       are derived from the first synthesis (about 120 um, die about 592 by
-       117 um).
+     - The age matrix is a triangle, 1,128 flops at the 48 entries chosen
+       (run r01), and the partition widths are derived from the first
+       synthesis at a 102.6 um row (about 136 um, die about 660 by
+       129.6 um).
      - first-synthesis counts per level, floorplan check at placement
    * - B2
      - minor
      - 13 chains of 400 hold 5,200 flops, fewer than the queue scheduler has,
        and the added scan wires crowd the north strip.
-     - The chain count follows the flop count (20 for mcs_qsched), and its
-       scan pins and chains move to the south edge and strip.
+     - The chain count follows the flop count (20 for mcs_qsched, 16 for the
+       front end and 8 for the top, run r02), and the queue schedulers' scan
+       pins and chains move to the south edge and strip.
      - floorplan check of chains, global-route congestion map of the top
    * - B3
      - minor
@@ -178,9 +184,40 @@ the specification, and table 1 gives the test or run that covers it.
      - A continuous stream of row-hit reads keeps restarting the read-to-write
        timer, and the oldest entry, a write with its data in, waits for as
        long as the stream lasts.
-     - An age limit (AGE register), after which only the oldest entry is
-       served until it has issued.
+     - An age limit (AGE register). Its first form served the oldest aged
+       entry alone (A1). The oldest aged entry is now guarded, and commands
+       that would delay it are held back.
      - refresh
+   * - M1
+     - serious
+     - A core reset cuts a switch's handshake to set 1. The handshake for set
+       0 after the reset starts while the PHY still answers the old one, ends
+       on the PHY's late answer, and traffic is released at the wrong
+       frequency set.
+     - ``dfi_init_start`` rises only while ``dfi_init_complete`` is high.
+     - message model, and its run with the rule turned off (run r04). The
+       bench's PHY model ends a handshake at a core reset, so core_reset does
+       not reproduce the case.
+   * - M2
+     - serious
+     - REF closes the row between a metadata read and its data command, and
+       the data command falls outside the row window of its metadata.
+     - REF is loaded only into an empty nominee register, which the metadata
+       read keeps until its data command, and no REF is issued from the
+       precharge-all of a switch to its release.
+     - refresh and misses, with the scoreboard's check that no bank closes in
+       a metadata window, and the message model with the rule turned off
+       (run r04). No bench check covers REF during a handshake.
+   * - A1
+     - serious
+     - The first age limit served the oldest aged entry alone. Under overload
+       at AGE 512 throughput fell to about a third of the figure at AGE 4095.
+     - The oldest aged entry is guarded, and only commands that would delay
+       its next command are held back. Overload throughput at AGE 512 is 0.98
+       to 1.01 of the figure at AGE 4095.
+     - refresh for the old write under a row-hit stream. The overload
+       comparison ran on the queue-scheduler core alone, and the pair-loop
+       model still holds the first rule.
 
 The runs are those of the testbench in the specification, section 10.2. The
 review also worked through the sector split and pair interleave, the

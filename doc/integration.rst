@@ -14,9 +14,10 @@ through four 12-bit sub-channels. Each instance is placed between the PHY and
 the fabric, with its south edge along the PHY. The DFI ports of sub-channel 0
 to 3 leave the south edge from west to east, each above its PHY slice. The
 fabric and read-completion ports leave the north edge, and the ring, scan,
-reset and test ports the west edge. The ports and registers are specified in
-the interface specification, and the outline and pin placement in the
-specification, section 7.
+reset and test ports the west edge. The outline is about 660 by 130 um, and
+its final size comes from the placed partitions. The ports and registers are
+specified in the interface specification, and the outline and pin placement
+in the specification, section 7.
 
 The ``ring_node_id`` strap of each instance takes a value that no other node
 on its register ring uses. The strap is tied off and does not change while
@@ -47,13 +48,21 @@ reports, discards metadata fills for 1,024 cycles, and closes all banks with
 PREA before it releases traffic. The DRAM is not refreshed from the reset
 until that release. Software that needs the DRAM contents across a core reset
 therefore sets CTRL.START without delay. A core reset during a frequency-set
-handshake lowers ``dfi_init_start`` before the PHY has answered, and the PHY
-must then accept the handshake for set 0 that follows.
+handshake lowers ``dfi_init_start`` before the PHY has answered. The PHY must
+then finish or abandon that handshake and raise ``dfi_init_complete``, since
+the block starts the handshake for set 0 only while ``dfi_init_complete`` is
+high.
 
 A ring reset alone leaves traffic running. The node drops the flits that
 arrive during the reset, including flits addressed to other nodes, and an
 access in progress loses its response. The specification, section 4.6, gives
 the behaviour of each reset alone in full.
+
+An access answered with an error after a core reset may have been executed
+before the reset, and one that a ring reset lost may have been executed by
+the core. Software repeats such an access. Before it repeats a COMMAND write,
+it reads STATUS, because a switch or BIST run may already be under way or
+finished.
 
 3 Start-up
 ==========
@@ -99,14 +108,15 @@ handshake and releases traffic again on the new set.
 4 PHY connection
 ================
 
-Each sub-channel drives one command port and one 288-bit write-data port,
-with all outputs registered and no back-pressure. The PHY must take a command
-on any cycle. In standard mode port *n* carries sub-channel *n*, and the two
-sub-channels of a pair issue in alternate cycles. In efficiency mode port 2\ *p* carries both sub-channels of pair *p*, with
-``dfiN_cmd_target`` naming the sub-channel, and port 2\ *p* + 1 is idle. The
-data of a WR appears on the write-data port of its target sub-channel four
-cycles after the command. Bits 287 to 256 hold the check bits of four
-(72,64) SEC-DED codes, laid out in the interface specification, section 2.4.
+Each sub-channel drives one command port and one 288-bit write-data port, with
+all outputs registered and no back-pressure. The PHY must take a command on
+any cycle. In standard mode port *n* carries sub-channel *n*, and the two
+sub-channels of a pair issue in alternate cycles. In efficiency mode
+port 2\ *p* carries both sub-channels of pair *p*, with ``dfiN_cmd_target``
+naming the sub-channel, and port 2\ *p* + 1 is idle. The data of a WR
+appears on the write-data port of its target sub-channel four cycles after
+the command. Bits 287 to 256 hold the check bits of four (72,64) SEC-DED
+codes, laid out in the interface specification, section 2.4.
 
 The frequency-set handshake has four phases. The block drives
 ``dfi_frequency`` and raises ``dfi_init_start``. The PHY lowers
@@ -138,27 +148,48 @@ miss-table index. The read-return block sends bits 63 to 0 of that read's data
 back on ``rdc_fill_*`` with the same index, at most one fill a cycle, within
 512 cycles of the report. The word holds the 4-bit allocation tags of 16
 lines, placed as the interface specification, section 2.3, gives. Fills of
-different indices may arrive in any order. The block discards a fill that
-arrives in the 1,024 cycles after a core reset ends, which is the intended
-outcome for a read issued before the reset. The read-return block decodes the check
-bits of each read, metadata reads included.
+different indices may arrive in any order. The block takes fills in every
+state. A switch or test freeze does not wait for them, and a fill that arrives
+while CTRL.BIST_MODE is 1 is held until BIST_MODE is cleared. The block
+discards a fill that arrives in the 1,024 cycles after a core reset ends,
+which is the intended outcome for a read issued before the reset. The
+read-return block decodes the check bits of each read, metadata reads
+included.
 
 6 Scan and BIST
 ===============
 
-Scan uses ``test_mode``, ``scan_en`` and the 100 chain ports ``scan_in`` and
+Scan uses ``test_mode``, ``scan_en`` and the 104 chain ports ``scan_in`` and
 ``scan_out`` on the west edge. During scan ``test_mode`` is 1, and in shift
-``scan_en`` is 1 and both clocks run at 100 MHz. Chains in the ring domain
-shift on ``ring_clk``, and the tester pulses both clocks. Each chain holds at
-most 400 flops. The scan-chain map from the hand-off (section 7) gives, for
-each port index, the level and instance of its chain, its clock and its
-length. The resets are synchronous, and ``rst_n`` and ``ring_rst_n`` act as
-ordinary inputs in test. Capture runs at the shift clock on the paths of the
-func mode, which close at 1.111 ns, and no at-speed capture mode is signed
-off.
+``scan_en`` is 1 and both clocks run at 100 MHz. Each chain holds at most 400
+flops. Table 3 gives the chains behind the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Ports
+     - Chains
+     - Clock
+   * - 0 to 79
+     - u_qsched0 to u_qsched3, 20 each in instance order
+     - clk
+   * - 80 to 95
+     - u_frontend
+     - clk
+   * - 96 to 103
+     - the top's own flops
+     - clk, and ring_clk for the ring-domain chain
+
+The tester pulses both clocks. The scan-chain map from the hand-off
+(section 7) gives, for each port index, the level and instance of its chain,
+its clock and its length. The resets are synchronous, and ``rst_n`` and
+``ring_rst_n`` act as ordinary inputs in test. Capture runs at the shift clock
+on the paths of the func mode, which close at 1.111 ns, and no at-speed
+capture mode is signed off.
 
 Memory BIST runs at the functional clock with ``test_mode`` at 0, and is
-started and read back over the ring. Table 3 gives the sequence, in which
+started and read back over the ring. Table 4 gives the sequence, in which
 each write of CTRL restates START and EFFICIENCY.
 
 .. list-table::
@@ -204,7 +235,7 @@ metadata cache is emptied at the end of the run.
 7 Hand-off views
 ================
 
-``make handoff`` builds the views of table 4 under ``build/handoff/``, one
+``make handoff`` builds the views of table 5 under ``build/handoff/``, one
 folder for each level. Each Liberty view holds one corner, slow or fast.
 
 .. list-table::
@@ -255,7 +286,7 @@ as 2% in the top and 1% inside each partition, measured from those sources, so
 the SoC's grid up to the bumps lies outside it. Sparser bumps than these
 invalidate the top's share.
 
-Table 5 gives the SRAM powers that the analysis uses.
+Table 6 gives the SRAM powers that the analysis uses.
 
 =================== ========== =================
 Macro               Instances  Power each (mW)

@@ -134,8 +134,8 @@ The metadata cache is direct mapped with 256 sets. The set of a line is
 The read-return block must send the fill of a metadata read within 512 cycles
 of its report on ``rdc_*``. A fill is seen by every request accepted on the
 port from the cycle before the fill onwards. A fill that arrives while
-CTRL.BIST_MODE is 1 is held in its miss-table entry and written after the
-run.
+CTRL.BIST_MODE is 1 is held in its miss-table entry and written once
+BIST_MODE is cleared.
 
 2.4 DFI command and write data (south edge)
 -------------------------------------------
@@ -327,7 +327,7 @@ k   Name    Reset Rule
 9   tRTP    7     RD to PRE, same bank
 10  tRFC    252   REF to any command of the sub-channel
 11  tREFI   3510  mean interval between REF commands of the sub-channel
-12  AGE     512   waiting time after which the oldest entry is served first
+12  AGE     512   waiting time after which an entry is served first, section 4.2
 === ======= ===== =================================================================
 
 Table 11 gives the front-end registers.
@@ -374,10 +374,21 @@ Fills that arrive in those first 1,024 cycles are discarded.
 Each sector is queued by its sub-channel. A queued sector issues when its data
 is in, its bank and sub-channel timings allow it and every older request to
 the same 32-byte sector has issued. Among eligible sectors, the oldest row hit
-issues first, else the oldest sector's ACT or PRE. An entry that has waited
-longer than AGE cycles is served before every younger one. Requests to one
-32-byte sector issue in the order in which they were accepted. Requests to
-different sectors may issue in any order.
+issues first, else the oldest sector's ACT or PRE. Requests to one 32-byte
+sector issue in the order in which they were accepted. Requests to different
+sectors may issue in any order.
+
+A sector that has waited longer than AGE cycles is served before commands
+that would delay it. It is marked aged after more than AGE and at most
+5 × ⌈AGE / 4⌉ cycles of waiting (5 cycles when AGE is 0, 640 at the reset
+value). The aged sectors of a sub-channel are served one at a time, oldest
+first. While the sector being served has its data in, no other sector's
+command that would delay its next command is issued. For a column command
+these are column commands of the other direction and PRE of its bank, for
+PRE the column commands to its bank, and for ACT every ACT. Its own ACT or
+PRE goes ahead of other sectors' row hits. The held commands follow the state
+of the sector's bank about five cycles late. Refresh still comes first, and a
+command already chosen before the sector was aged may issue ahead of it.
 
 Each sub-channel issues REF once every tREFI cycles on average, from the
 release after reset on, also while the block is frozen. It first closes its

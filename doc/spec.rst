@@ -25,39 +25,57 @@ how it is placed, clocked, tested and verified.
 -------------------------
 
 The design has three levels, and each has a sign-off configuration under
-its level name. Table 1 lists them with the cell counts planned before the
+its level name. Table 1 lists them with the cell counts of the plan and of the
 first synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 12 52
+   :widths: 14 16 11 12 10 37
 
    * - Level
      - Instances
-     - Planned cells
+     - Cells, plan
+     - Cells, first synthesis
+     - Flops, first synthesis
      - Macros (wrapper instance, wrapper, macro)
    * - mcs_top
      - the block
      - 11,000 own
+     - about 5,100 own
+     - 2,116 own
      - none
    * - mcs_frontend
      - u_frontend
      - 18,000
+     - 18,554
+     - 5,310
      - u_meta_data_ram (mcs_ram_256x64, fakeram_256x64), u_meta_tag_ram
        (mcs_ram_256x32, fakeram7_256x32)
    * - mcs_qsched
      - u_qsched0 to u_qsched3
      - 22,000 each
+     - 33,714 each
+     - 5,874 each
      - u_payload_rf (mcs_rf_64x64, fakeregfile_64x64), u_wdata_ram
        (mcs_ram_64x256, fakeram7_64x256)
 
-The block thus holds about 117,000 placed cells, 51,000 of them unique, and
-ten SRAMs. Queue scheduler u_qsched\ *n* serves sub-channel *n*.
+Queue scheduler u_qsched\ *n* serves sub-channel *n*.
 
-The size of mcs_qsched is set by its localparam QUEUE_DEPTH, the number of
-queue entries. It is planned at 64, and 48 to 64 meet the requirements. It is
-fixed once after the first synthesis and is not overridden at
-instantiation. The SRAMs stay 64 words deep for any value.
+The size of mcs_qsched is set by QUEUE_DEPTH, the number of queue entries,
+which lies in the shared package mcs_pkg because the front end's credit
+counters use it too. The requirements allow 48 to 64 entries. At the planned
+64 the queue scheduler synthesized to 41,149 cells and 7,265 flops, and at 48
+to 33,714 cells and 5,874 flops (run r01). The entries and the age matrix
+make most of the difference. QUEUE_DEPTH is 48, the value that comes nearest
+the planned 22,000 cells, and it is not overridden at instantiation. The SRAMs
+stay 64 words deep.
+
+The front end synthesized close to its plan (run r02). The top's own logic
+came out far under the 11,000 cells planned, and nothing was added to it to
+reach that figure. The block thus holds about 158,500 synthesized cells,
+57,400 of them unique, against the 117,000 and 51,000 of the requirements,
+and ten SRAMs. The four queue schedulers lie about 46,900 cells above their
+plan, and the top about 5,900 cells below its own.
 
 1.2 Data flow
 -------------
@@ -127,13 +145,42 @@ front end holds one credit for each queue entry of each sub-channel and gets it
 back when that entry issues its data command. The bus therefore needs no ready
 signal, and its wires cross the north strip without a register.
 
-Because ``fab_req_ready`` is a registered output, the requests already in the
-lookup stages and the top's port register still arrive after it falls. Each
-resource that can stop the front end lowers ``fab_req_ready`` while it has no
-more room than those requests need. These resources are the 12-entry miss
-table, the front end's sector queue and the credits of each sub-channel. A
-fill waiting to be written lowers it for one cycle to free a lookup slot
-(section 2.2).
+Both ready outputs are registered, so requests keep arriving for a while
+after ready falls. Six requests can be in flight behind ``fab_req_ready``
+when it falls: one in each of the three lookup stages, one in the top's port
+register and the two accepted at the port on the next two edges. Behind
+``fab_wdat_ready`` four beats can be in flight. Each resource that can stop
+the front end therefore lowers its ready while it has no more room than
+that, as table 3 gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - Resource
+     - Size
+     - Ready falls at
+     - Output
+   * - miss table
+     - 12 entries
+     - 6 free entries
+     - ``fab_req_ready``
+   * - dispatch queue
+     - 16 slots
+     - 6 free slots
+     - ``fab_req_ready``
+   * - credits of any sub-channel
+     - QUEUE_DEPTH
+     - 6 credits
+     - ``fab_req_ready``
+   * - write-beat buffer
+     - 8 beats
+     - 4 free slots
+     - ``fab_wdat_ready``
+
+The plan's margin of four requests lost a metadata fetch in a unit run of the
+front end, which led to these figures. A fill waiting to be written also
+lowers ``fab_req_ready`` for one cycle to free a lookup slot (section 2.2).
 
 2.2 Metadata cache and miss table
 ---------------------------------
@@ -169,7 +216,7 @@ pointer to its same-sector predecessor. The payload (the request ID and the
 rest of the command) lies in the two-port 64x64 and the write data in the
 64x256, both addressed by entry index. Age order is the upper triangle of a
 QUEUE_DEPTH by QUEUE_DEPTH matrix, which takes
-QUEUE_DEPTH × (QUEUE_DEPTH − 1) / 2 flops, 2,016 at 64 entries.
+QUEUE_DEPTH × (QUEUE_DEPTH − 1) / 2 flops, 1,128 at 48 entries.
 
 At enqueue the predecessor pointer is set to the youngest valid entry for the
 same 32-byte sector. A predecessor counts as issued once its entry is empty or
@@ -187,8 +234,8 @@ and updates its row-hit bit.
 
 The pick takes the oldest eligible row hit, else the ACT or PRE of the oldest
 eligible entry. The predecessor pointers keep requests to one 32-byte sector in
-arrival order, and other requests may be reordered. Refresh (section 4.2) and the age limit
-(section 4.3) change this order.
+arrival order, and other requests may be reordered. Refresh (section 4.2)
+and the age limit (section 4.3) change this order.
 
 A write beat is written into the 64x256 on the edge after it arrives. When a
 granted write's read (section 2.6) takes that edge, the beat waits in a
@@ -201,7 +248,7 @@ one read in any two cycles.
 ----------------
 
 Each queue scheduler presents one nomination at a time to the allocator of its
-pair, and the loop between them takes two cycles. Table 3 follows one
+pair, and the loop between them takes two cycles. Table 4 follows one
 nomination through the loop.
 
 .. list-table::
@@ -232,11 +279,12 @@ and the kept nominee, and the update enables.
 
 Since a sub-channel is not granted in the cycle after a grant, it issues at
 most one command in two cycles, and on row hits it issues once in two cycles.
-The two sub-channels of a pair form one LPDDR6 channel. In efficiency mode both sub-channels of a pair share the even sub-channel's
-command port, which then carries the target sub-channel, and together they fill
-all the slots. In standard mode each sub-channel drives its port in its
-window of alternate cycles. When both sub-channels of a pair nominate, each gets
-half the slots. The mode changes only while the block is frozen.
+The two sub-channels of a pair form one LPDDR6 channel. In efficiency mode
+both sub-channels of a pair share the even sub-channel's command port, which
+then carries the target sub-channel, and together they fill all the slots. In
+standard mode each sub-channel drives its port in its window of alternate
+cycles. When both sub-channels of a pair nominate, each gets half the slots.
+The mode changes only while the block is frozen.
 
 2.5 Metadata reads
 ------------------
@@ -246,14 +294,15 @@ window, the metadata read first. When the metadata read is granted, the entry
 stays in the nominee register with its flag cleared, and the nomination's
 valid stays low until the bank and sub-channel timers accept the data command.
 A write that follows its metadata read therefore waits out the
-read-to-write turnaround. Until the data command is granted, the bank takes no
-precharge and the sub-channel no refresh. The data command thus finds the row
-still open.
+read-to-write turnaround. Because the entry holds the nominee register, the
+sub-channel issues no other command between the metadata read and its data
+command. No PRE or REF can close the row in between, and the data command
+finds it still open.
 
 2.6 Write path and read completion
 ----------------------------------
 
-Write data must reach the PHY port within six cycles of the grant. Table 4
+Write data must reach the PHY port within six cycles of the grant. Table 5
 gives the path from the grant at edge G.
 
 .. list-table::
@@ -314,7 +363,7 @@ configuration chain that is registered at each hop.
 3.1 Clocks
 ----------
 
-The block has two clocks, listed in table 5. They are asynchronous to each
+The block has two clocks, listed in table 6. They are asynchronous to each
 other. The partitions have clk alone.
 
 =========== ================ ========== ======================================
@@ -330,7 +379,7 @@ Clock gates are ICGx1 cells behind mcs_clock_gate, with their SE pin on
 3.2 Modes
 ---------
 
-Three modes are signed off at each level. Table 6 gives the case analysis
+Three modes are signed off at each level. Table 7 gives the case analysis
 that holds each of them.
 
 ======= ================================================
@@ -378,10 +427,11 @@ effect then completes with its write data and its report.
 After a core reset the block is frozen, and both timing sets take each
 TIMING write. Software writes the timing parameters and sets CTRL.START. The
 sequencer then waits until at least 1,024 cycles have passed since the reset
-ended, runs the DFI handshake for frequency set 0, has each sub-channel issue
-PREA and releases traffic. STATUS.RELEASED then reads 1, and from then on a
-TIMING write reaches only the inactive set. START is cleared by a core reset.
-Once it has been set, a later write of 0 neither stops nor undoes the start.
+ended and ``dfi_init_complete`` is high, runs the DFI handshake for
+frequency set 0, has each sub-channel issue PREA and releases traffic.
+STATUS.RELEASED then reads 1, and from then on a TIMING write reaches only
+the inactive set. START is cleared by a core reset. Once it has been set, a
+later write of 0 neither stops nor undoes the start.
 
 The start waits for software because a core reset returns both timing sets to
 their reset values. A PHY that answers the handshake quickly would otherwise
@@ -396,6 +446,12 @@ complete a new miss that has taken the same miss-table index. The quiet time
 is also longer than tRP and the reset value of tRFC, which covers a PRE or REF
 that was on the port at the reset.
 
+A handshake starts only while ``dfi_init_complete`` is high, after a reset as
+in a switch. A core reset can cut a switch's handshake while the PHY is still
+answering it. A handshake for set 0 started at that point would end on the
+PHY's late answer to the old one, and traffic would be released at the wrong
+frequency set. The message model found this case (design review, M1).
+
 4.2 Refresh
 -----------
 
@@ -405,30 +461,86 @@ a test freeze and during BIST. Each expiry owes one refresh, and up to 8 can
 be owed. A sub-channel that owes a refresh stops nominating ACT, closes its
 open banks with PRE as their bank timers allow, and nominates REF through the
 allocator once all its banks are idle and tRP has passed. It issues no other
-command for tRFC after the REF. A bank held by a metadata window (section 2.5)
-is closed after its data command. No REF is nominated while the DFI handshake
-runs, and the refreshes owed then go out once it has finished.
+command for tRFC after the REF.
+
+REF is loaded only into an empty nominee register. A metadata read keeps that
+register occupied until its data command (section 2.5), so no REF falls inside
+a metadata window. Refresh is also held back from the precharge-all step of
+a switch until its release, which keeps REF out of the DFI handshake. The
+refreshes owed meanwhile go out once traffic is released. The message model
+found the metadata-window case (design review, M2).
 
 4.3 Age limit
 -------------
 
-When the oldest entry of a sub-channel has waited longer than AGE cycles
-since its enqueue, the sub-channel nominates only that entry's commands, its
-ACT or PRE and then its column commands, until its data command has issued.
-Refresh still comes first. The row-hit-first order resumes once the old entry
-has issued.
-
-Without the limit, a stream of row-hit reads to other banks keeps restarting
+Without a limit, a stream of row-hit reads to other banks keeps restarting
 the read-to-write timer and holds back an older write for as long as the
 stream lasts. The same stream holds back an old entry that needs ACT or PRE,
-because row commands issue only when no row hit is eligible.
+because row commands issue only when no row hit is eligible. The AGE register
+bounds that wait.
+
+Each sub-channel counts ticks of P = ⌈AGE / 4⌉ cycles, with P = 1 when AGE
+is 0. An entry becomes aged on the fifth tick after its enqueue, after
+4P + 1 to 5P cycles of waiting. This is always more than AGE and at most about
+1.25 × AGE + 4 cycles, or 513 to 640 cycles at the reset value of 512.
+
+When at least one entry is aged and none is guarded, the sub-channel spends
+one pick cycle finding the oldest aged entry and marks it guarded, and it
+nominates no new command in that cycle. A data command already in the
+nominee register is left out of the search, since it is about to leave. The
+mark stays until the guarded entry's data command is granted, and its
+metadata read does not end it. One entry is guarded at a time.
+
+While the guarded entry has its data in, which is always the case for a read
+and for a write once its beat has arrived, other entries' commands that would
+delay its next command are not nominated. Table 8 lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Bank of the guarded entry
+     - Its next command
+     - Commands held back
+   * - open or opening on its row
+     - RD or WR
+     - column commands of the other direction, PRE of its bank
+   * - open or opening on another row
+     - PRE
+     - column commands to its bank
+   * - idle or precharging
+     - ACT
+     - every ACT
+
+All other commands keep the normal order of section 2.3. When the guarded
+entry's own ACT or PRE is eligible, it is nominated ahead of other entries'
+row hits. Refresh and the PREA of a precharge-all still come first, and a
+command already nominated stays until it is granted. The held-back set is
+registered and follows the guarded entry's state about five cycles late, so a
+command that the new state would hold back can still issue in that time.
+
+The first form of the limit served the oldest aged entry alone, and under
+overload at AGE 512 it cut throughput to about a third (design review, A1). Table 9 gives the measurements of the
+present rule, taken on the queue-scheduler core alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case, AGE 512
+     - Result
+   * - overload throughput against AGE 4095, eight seeds
+     - 0.976 to 1.009
+   * - row-hit reads in banks 0 and 1 with one old write to an open row of
+       bank 3 (design review, R6)
+     - write issued within 645 cycles
 
 4.4 Frequency-set switch
 ------------------------
 
 COMMAND.FSP_SWITCH starts a switch when the block is released and no BIST run
 is busy. It is otherwise refused, and STATUS.SWITCH_REFUSED is set. The
-sequencer then runs the steps of table 7.
+sequencer then runs the steps of table 10.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +569,8 @@ sequencer then runs the steps of table 7.
      - all banks closed and tRP passed
    * - 5
      - DFI handshake
-     - ``dfi_frequency`` names the new set and ``dfi_init_start`` rises
+     - ``dfi_frequency`` names the new set, and ``dfi_init_start`` rises
+       once ``dfi_init_complete`` is high
      - ``dfi_init_complete`` rises
    * - 6
      - set change
@@ -470,9 +583,11 @@ sequencer then runs the steps of table 7.
 
 The beat port stays open after the freeze because under back-to-back writes
 some accepted write always lacks its second beat, and closing both ports at
-once would stall the drain. Fills are taken throughout, and refresh goes on
-except during the handshake. Register writes reach only the inactive set, so
-software writes the new set before it requests the switch.
+once would stall the drain. The drain waits for the queues and not for
+outstanding fills, which are taken in every state (section 2.2). Refresh goes
+on until step 4 and resumes at the release (section 4.2). Register writes
+reach only the inactive set, so software writes the new set before it
+requests the switch.
 
 4.5 Test freeze and BIST
 ------------------------
@@ -514,17 +629,20 @@ the reset and the release.
 During a core reset the ring node keeps passing flits and answers accesses to
 core registers with an error response. When the core side leaves reset, it
 answers a request that it finds already raised with an error acknowledge and
-does not execute it. A 16-cycle core reset can begin and end within two
-ring_clk cycles, before the ring side sees it, and this rule keeps a stale
-request from completing and a late acknowledge from ending the next access
-with wrong data.
+does not execute it, also when it had executed the request before the reset.
+A 16-cycle core reset can begin and end within two ring_clk cycles, before
+the ring side sees it, and this rule keeps a stale request from completing
+and a late acknowledge from ending the next access with wrong data. Software
+repeats an access that was answered with an error.
 
 A ring reset alone clears the ring node, and the core keeps serving traffic.
-The core side of the handshake returns to idle. An access that the core had
-already begun completes in the core, and its response is lost. Flits that
-arrive during the reset are lost too, since ``ring_out_valid`` is low. The
-reset lasts at least 16 ring cycles, which is long enough for the handshake to
-return to idle, and the node takes a flit in the first ring cycle after it.
+The core side of the handshake returns to idle once the request is low. An
+access that the core had already begun completes in the core, and its
+response is lost. Flits that arrive during the reset are lost too, since
+``ring_out_valid`` is low. The reset lasts at least 16 ring cycles, which is
+long enough for the handshake to return to idle, and the node takes a flit in
+the first ring cycle after it. Software repeats an access that got no
+response (integration notes, section 2).
 
 The interface specification, section 4.6, gives the same behaviour as seen at
 the ports.
@@ -535,7 +653,7 @@ the ports.
 Each SRAM sits in a wrapper together with its BIST collar. The collar adds one
 2:1 select, driven by ``bist_mode``, on the macro's inputs and taps the read
 data for comparison. It adds no register to a functional path, and it is
-placed beside its macro. Table 8 lists the macros with the length of their
+placed beside its macro. Table 11 lists the macros with the length of their
 March run.
 
 .. list-table::
@@ -580,7 +698,7 @@ operations on each word, and the two backgrounds take 20 passes, which is
 20 × 256 = 5,120 cycles in the front end and 20 × 64 = 1,280 cycles in a queue
 scheduler. All five controllers start on the same ``bist_start`` pulse, and the
 front end sets the length of the run at about 5,120 cycles against the limit of
-10,000 in the requirements.
+10,000 in the requirements. The bench's clean run took 5,126 cycles (run r03).
 
 BIST_RESULT gives pass or fail for each macro in the order of the interface
 specification, table 12, and BIST_CYCLES the length of the last run from start
@@ -599,43 +717,52 @@ west through the south strip. The top connects each partition chain to a
 separate scan_in and scan_out port on the west edge.
 
 The chain count of each level is fixed in its RTL as the width of its scan
-ports, from the flop count of the first synthesis. Table 9 gives the planned
-counts, and its first-synthesis column is filled in from that run.
+ports, from the flop count of the first synthesis. Table 12 gives the counts
+and the top-level scan ports that each level's chains reach. The queue
+schedulers take their ports in instance order, 20 each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 18 20 24
+   :widths: 20 16 18 12 14 20
 
    * - Level
      - Flops, plan
      - Flops, first synthesis
      - Chains
+     - Flops a chain
      - Scan ports at the top
    * - mcs_qsched
      - about 6,400
-     - —
-     - 20 in each instance
-     - 80
+     - 5,874 each
+     - 20 each
+     - 294
+     - 0 to 79
    * - mcs_frontend
      - about 3,000
-     - —
-     - 10
-     - 10
+     - 5,310
+     - 16
+     - 332
+     - 80 to 95
    * - mcs_top, own flops
      - not estimated
-     - —
-     - 10
-     - 10
+     - 2,116
+     - 8
+     - \
+     - 96 to 103
    * - Total
      - \
-     - —
-     - 100
-     - 100
+     - 30,922
+     - 104
+     - \
+     - 104
 
-At 6,400 flops a queue-scheduler chain holds 320 flops. The top's ring-domain
-flops form separate chains, which shift on ``ring_clk``. In shift mode
-``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. The resets
-are synchronous, and ``rst_n`` and ``ring_rst_n`` need no bypass in test.
+The front end has far more flops than planned, about 2,560 of them in its
+write-beat buffer. With the ten chains first planned its chains would have
+held 531 flops, and the stitching stopped (run r02). The top's ring-domain
+flops form a chain of their own, which shifts on ``ring_clk``, and its clk
+flops fill the other seven. In shift mode ``test_mode`` and ``scan_en`` are 1
+and both clocks run at 10 ns. The resets are synchronous, and ``rst_n`` and
+``ring_rst_n`` need no bypass in test.
 
 7 Floorplan
 ===========
@@ -646,66 +773,74 @@ are synchronous, and ``rst_n`` and ``ring_rst_n`` need no bypass in test.
 The block sits in a long outline between the PHY, along its south edge, and
 the fabric to its north. The partitions stand in one row in PHY order from
 west to east, with the front end in the middle, and the top owns a strip along
-each long edge. Table 10 gives the regions of the first floorplan.
+each long edge. Table 13 gives the regions at the partition widths estimated
+in section 7.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 12 54
+   :widths: 20 14 14 52
 
    * - Region
      - x (um)
      - y (um)
      - Contents
    * - South strip
-     - 0 to 592
+     - 0 to 662
      - 0 to 9
      - DFI port registers above each PHY slice, allocators and command muxes
        at the pair channels, queue-scheduler scan wiring
    * - u_qsched0 (MY)
-     - 2 to 122
-     - 9 to 99
+     - 2 to 138
+     - 9 to 111.6
      - sub-channel 0
    * - Pair channel 0
-     - 122 to 132
-     - 9 to 99
+     - 138 to 148
+     - 9 to 111.6
      - nominate and grant wires, clock branch
    * - u_qsched1
-     - 132 to 252
-     - 9 to 99
+     - 148 to 284
+     - 9 to 111.6
      - sub-channel 1
    * - Channel
-     - 252 to 258
-     - 9 to 99
+     - 284 to 290
+     - 9 to 111.6
      - clock branch
    * - u_frontend
-     - 258 to 334
-     - 9 to 99
+     - 290 to 372
+     - 9 to 111.6
      - front end
    * - Channel
-     - 334 to 340
-     - 9 to 99
+     - 372 to 378
+     - 9 to 111.6
      - clock branch
    * - u_qsched2 (MY)
-     - 340 to 460
-     - 9 to 99
+     - 378 to 514
+     - 9 to 111.6
      - sub-channel 2
    * - Pair channel 1
-     - 460 to 470
-     - 9 to 99
+     - 514 to 524
+     - 9 to 111.6
      - nominate and grant wires, clock branch
    * - u_qsched3
-     - 470 to 590
-     - 9 to 99
+     - 524 to 660
+     - 9 to 111.6
      - sub-channel 3
    * - North strip
-     - 0 to 592
-     - 99 to 117
+     - 0 to 662
+     - 111.6 to 129.6
      - sector bus, fabric and read-completion registers, ring node,
        sequencer, clock trunk
 
-The die is 2 + 4 × 120 + 76 + 2 × 10 + 2 × 6 + 2 = 592 um wide and
-9 + 90 + 18 = 117 um tall, a ratio of 5.1 to 1. The channels are 10 um at the
-two pair channels and 6 um beside the front end, within the 12 um limit.
+The die is 2 + 4 × 136 + 82 + 10 + 10 + 6 + 6 + 2 = 662 um wide and
+9 + 102.6 + 18 = 129.6 um tall, a ratio of 5.1 to 1. The channels are 10 um
+at the two pair channels and 6 um beside the front end, within the 12 um
+limit. The flow sizes the die around the partitions' abstracts, so the x
+coordinates follow the placed widths.
+
+The partition row was first planned at 90 um. At that height the first
+synthesis would have stretched the die to about 750 um, 6.4 to 1 against the
+required 5 to 1 (run r01). The row is therefore 102.6 um tall, which is 380
+rows of 0.27 um, and 372 rows (100.44 um) lie inside the 1.08 um core margins.
 
 The mcs_qsched master has its allocator pins on its west edge near the south
 corner. Mirroring u_qsched0 and u_qsched2 about the y axis turns those pins
@@ -717,121 +852,75 @@ middle of the north edge. The front end has all its pins on its north edge.
 
 In both partitions the macros lie against the east edge of the master, stacked
 one above the other with their pins facing the logic, and each collar is
-placed beside its macro. The front end's stack is 2 × 42 = 84 um tall, which
-leaves 6 um of the 90 um row for halos. The queue scheduler's stack is
-46.8 + 28 = 74.8 um tall.
+placed beside its macro. The front end's stack is 2 × 42 = 84 um tall and the
+queue scheduler's 46.8 + 28 = 74.8 um, which leaves 16.4 um and 25.6 um of
+the core height for halos.
 
 7.2 Partition widths
 --------------------
 
-The width of a partition is chosen so that its final utilization, the area of
-its cells, taps and macros over its core area, meets the target of 52% for
-mcs_qsched and 53% for mcs_frontend. With the row height H fixed at 90 um, the
-width is
+The width of a partition is chosen so that its utilization, the area of its
+cells, taps and macros over its core area, meets the target of 52% for
+mcs_qsched and 53% for mcs_frontend. With A the placed area of the cells,
+taps and macros, U the target and 100.44 um of core rows, the width is
 
-   W = (A\ :sub:`cells` + A\ :sub:`macros`) / ((U − t) × H)
+   W = A / (U × 100.44 um) + 2 × 1.08 um
 
-where U is the target and t the share of the core taken by taps and end caps.
-The cell area is estimated from F flops at 0.3645 um² each (SDFHx1,
-1.35 × 0.27 um) and N − F other cells at a mean of 0.095 um². The macro areas
-follow from the LEF sizes: 33.25 × 46.8 um for fakeram7_64x256,
-8.36 × 28 um for fakeregfile_64x64, 16.72 × 42 um for fakeram_256x64 and
-8.36 × 42 um for fakeram7_256x32. Tap and end-cap cells are 0.108 × 0.27 um,
-one at each row end and one every 50 um along a row, so
-t = 0.108 × (2 + W / 50) / W. Table 11 gives the derivation, and its
-first-synthesis columns are filled in from that run.
+The placements at 90 um (runs r01 and r02) give A for the first synthesis,
+and table 14 derives the widths from it. The tap area changes little with
+the shape, so A carries over to the new height.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 14 14 14 14
+   :widths: 40 30 30
 
    * - Quantity
-     - Formula
-     - mcs_qsched, plan
-     - mcs_qsched, first synthesis
-     - mcs_frontend, plan
-     - mcs_frontend, first synthesis
-   * - Cells N
-     - synthesis
-     - 22,000
-     - —
-     - 18,000
-     - —
-   * - Flops F
-     - synthesis
-     - 6,400
-     - —
-     - 3,000
-     - —
-   * - Cell area (um²)
-     - 0.3645 F + 0.095 (N − F)
-     - 3,815
-     - —
-     - 2,519
-     - —
-   * - Macro area (um²)
-     - LEF sizes
-     - 1,790
-     - 1,790
-     - 1,053
-     - 1,053
-   * - Target U
-     - requirements
-     - 52%
+     - mcs_qsched
+     - mcs_frontend
+   * - cells, first synthesis
+     - 33,714
+     - 18,554
+   * - flops, first synthesis
+     - 5,874
+     - 5,310
+   * - placed area A, cells, taps and macros
+     - 6,955 um²
+     - 4,230 um²
+   * - target U
      - 52%
      - 53%
-     - 53%
-   * - Tap share t
-     - 0.108 (2 + W / 50) / W
-     - 0.4%
-     - —
-     - 0.5%
-     - —
-   * - Width W (um)
-     - formula above
-     - 120.7
-     - —
-     - 75.6
-     - —
-   * - Width placed (um)
-     - rounded
-     - 120
-     - —
-     - 76
-     - —
-   * - Utilization at that width
-     - (cells + taps + macros) / (W × H)
-     - 52.3%
-     - —
-     - 52.7%
-     - —
+   * - core width A / (U × 100.44 um)
+     - 133.2 um
+     - 79.5 um
+   * - partition width W
+     - 135.3 um, about 136 um
+     - 81.6 um, about 82 um
 
-The front end's flop count is an estimate, since the plan gives none. It is
-dominated by the miss table with its held fills, the 256 valid bits and the
-256-bit write-data registers. The mean of 0.095 um² for a logic cell is an
-assumption. ASAP7 logic as synthesized by the flow often averages nearer
-0.11 um², which would widen mcs_qsched to about 126 um, the front end to about
-80 um and the die to about 620 um, a ratio of 5.3 to 1. The first synthesis
-decides, and both widths are derived again from it.
+These widths are estimates. The flow derives each width again from the placed
+area of the current netlist, and the final figures come from the placed
+runs.
 
 7.3 Pins
 --------
 
-Table 12 counts the block's pins on each edge.
+Table 15 counts the block's pins on each edge at the estimated widths.
 
 =========== =================================================== ====== ===========================
 Edge        Ports                                               Pins   Length (um)
 =========== =================================================== ====== ===========================
-South       dfi0\_ to dfi3\_ (320 each), dfi\_                  1,283  about 120 per sub-channel
-North       fab\_, rdc\_, clk                                   498    592
-West        ring, scan, resets, ring_clk, test_mode             319    117
+South       dfi0\_ to dfi3\_ (320 each), dfi\_                  1,283  about 136 per sub-channel
+North       fab\_, rdc\_, clk                                   498    662
+West        ring, scan, resets, ring_clk, test_mode             327    129.6
 =========== =================================================== ====== ===========================
 
 Each sub-channel's 320 DFI pins lie above its PHY slice, within the width of
-its queue scheduler, at a mean pitch of 0.375 um. The 356 fabric pins lie above
-the front end and its channels at a mean pitch of about 0.25 um, and the 141
-read-completion pins beside them. ``clk`` enters at the middle of the north
-edge, above the front end.
+its queue scheduler, at a mean pitch of about 0.43 um. The 356 fabric pins
+lie above the front end at a mean pitch of about 0.23 um, and the 141
+read-completion pins just east of them. ``clk`` enters at the middle of the
+north edge, above the front end. The west-edge pins lie beside the two
+strips, where the top's logic is. The queue schedulers' 160 scan pins, with
+``scan_en`` and ``test_mode``, are beside the south strip, and the rest
+beside the north strip.
 
 7.4 Layers
 ----------
@@ -867,7 +956,7 @@ sources the M9 straps under each 16 um bump pad.
 
 The drops of the two levels add, and the 3% static IR limit of the requirements
 is shared as 2% for the top and 1% inside each partition. The split stands
-until the first IR run of the top, and the 3% total is not raised. Table 13
+until the first IR run of the top, and the 3% total is not raised. Table 16
 gives the SRAM powers used for the analysis.
 
 =================== ========== ================= ============
@@ -891,7 +980,7 @@ rest of the power comes from the workload run's activity (section 10.2).
 
 Timing closes at SS, 0.63 V, 100 C with 5% OCV, a setup uncertainty of 30 ps
 and a hold uncertainty of 8 ps, and hold closes at FF as well, in all modes
-at all levels. The clock periods are those of table 5. SLVT cells make up at
+at all levels. The clock periods are those of table 6. SLVT cells make up at
 most 35% of the cells of a level, and LVT is unrestricted. The ring handshake's
 held address and data paths into the clk domain are bounded by a maximum delay
 of one core period.
@@ -902,7 +991,7 @@ of one core period.
 The two-cycle loop and the write path set the budgets of the queue
 scheduler's ports, and the other partition ports are registered on the
 partition side. Budgets count from the mean clock arrival at the level's
-registers. Table 14 gives the input and output delays that the partition
+registers. Table 17 gives the input and output delays that the partition
 constraints apply, at 1.111 ns and rounded to the nearest picosecond.
 
 .. list-table::
@@ -927,7 +1016,7 @@ constraints apply, at 1.111 ns and rounded to the nearest picosecond.
    * - mcs_qsched
      - sec_valid, sec_cmd, sec_wdata
      - front-end register to queue-scheduler register, arriving by 75%
-       across up to 290 um of top wire
+       across up to about 330 um of top wire
      - 833
      - \
    * - mcs_qsched
@@ -949,7 +1038,7 @@ constraints apply, at 1.111 ns and rounded to the nearest picosecond.
 
 The sector bus leaves the front end by 50% of the period and reaches the
 queue schedulers by 75%, which leaves 278 ps for the north-strip wire. The top's
-ports take the budgets of the requirements, listed in table 15. The scan
+ports take the budgets of the requirements, listed in table 18. The scan
 ports are timed in shift mode against the clock of their chain, with the same
 delays as the ring ports.
 
@@ -991,6 +1080,20 @@ bypasses of section 2. Both check ownership, data, order and deadlock.
 ``make model`` runs them with rumur outside CI. A model that runs longer than
 five minutes is cut down, and what it leaves out is recorded with its results.
 
+Both models end with no error, the message model after 2,429,946 states in
+18 s and the pair-loop model after 11,713,671 states in 104 s (run r04).
+Fifteen runs, each with one rule turned off, end in the expected error. The
+protocol-model description, section 5, assigns a bench run to each of these
+counterexamples, and section 10.2 notes the one that its run does not
+reproduce. The rules that the models
+settled are part of this specification. They cover the pick and its
+forwarding (section 2.4), the metadata window (section 2.5), the start of a
+handshake (section 4.1), REF outside metadata windows and handshakes
+(section 4.2), a drain that does not wait for fills (section 4.4) and the
+ring answers across resets (section 4.6). The pair-loop model still holds
+the first form of the age limit, so the guarded-entry rule of section 4.3 is
+not yet model-checked.
+
 10.2 Bench runs
 ---------------
 
@@ -1002,7 +1105,7 @@ of both modes, the REF interval and the write data four cycles after each WR
 with its check bits. A scoreboard checks each command, write burst and
 completion report against the reference model and finds nothing lost or added
 once the run has drained. A reset checker fails any transfer accepted in reset
-or before the release. A watchdog ends a hung run. Table 16 lists the runs and
+or before the release. A watchdog ends a hung run. Table 19 lists the runs and
 the review findings that each covers (the design review, table 1).
 
 .. list-table::
@@ -1052,15 +1155,21 @@ the review findings that each covers (the design review, table 1).
        alone
      - \
    * - refresh
-     - a short tREFI with the REF interval checked under traffic and while
-       frozen, and the age limit under a row-hit read stream with one old
-       write
-     - R2, R6
+     - a short tREFI with the REF interval checked under traffic, during
+       metadata misses and while frozen, and the age limit under a row-hit
+       read stream with one old write
+     - R2, R6, M2, A1
    * - start
      - START set late after a reset, nothing released before START and 1,024
        cycles, TIMING writes reaching both sets before START and the inactive
        set after
      - R3
+
+Two cases rest on the message model alone. The bench's PHY model ends its
+handshake at once when a core reset begins, so it never answers a cut
+handshake late (M1), and no checker looks for REF during a DFI handshake. The
+overload throughput of the age limit (table 9) was measured on the
+queue-scheduler core alone and is not a bench run.
 
 The throughput target is 1,000 accepted 64-byte reads per 1,000 cycles,
 measured by the workload run over a steady window with no refresh and no

@@ -12,8 +12,9 @@ Pontedera-MCS design review
 The plan was reviewed before design work by working concrete cases through it
 step by step, first for ordinary operation (O), limits and mode changes (L)
 and budgets (B), and then in a second pass (R). Later findings join the same
-table. Those of the protocol models are marked M, and those found by
-measurement on the RTL are marked A. Each finding's fix is part of the
+table. Those of the protocol models are marked M, those found by
+measurement on the RTL are marked A, and those of the review of the
+architecture changes made after the first synthesis are marked C. Each finding's fix is part of the
 specification, and table 1 gives the test or run that covers it.
 
 .. list-table::
@@ -218,6 +219,56 @@ specification, and table 1 gives the test or run that covers it.
      - refresh for the old write under a row-hit stream. The overload
        comparison ran on the queue-scheduler core alone, and the pair-loop
        model still holds the first rule.
+   * - C1
+     - serious
+     - After a core reset at frequency set 1 the start ran the handshake to
+       set 0 while rows that the reset left open were still open, and issued
+       PREA only afterwards.
+     - The start issues PREA first and then runs the handshake, as a switch
+       does, and waits for ``dfi_init_complete`` before either.
+     - every run's start, with the DFI checker's order check.
+   * - C2
+     - minor
+     - Refreshes owed past eight during a long handshake are dropped, and a
+       core reset loses the owed count, so a slow PHY or a late START can
+       exceed the DRAM's refresh interval.
+     - None in the RTL yet. The integration notes bound the handshake and the
+       time to START. Listed as open.
+     - none yet.
+   * - C3
+     - minor
+     - The guarded-entry rule had no checked wait bound, and the pair-loop
+       model still described the first rule.
+     - The bench checks the specification's bound, and the pair-loop model
+       is brought to the guarded rule.
+     - refresh run and the pair-loop model.
+   * - C4
+     - minor
+     - With AGE at 20 or less every entry ages, each guard costs a pick cycle,
+       and row-hit reads lose about 14% of their rate.
+     - AGE is specified at 64 or more.
+     - none; the figure comes from the queue-scheduler core alone.
+   * - C5
+     - minor
+     - The 102.6 um row was derived from area before clock-tree synthesis and
+       repair, and the placed top is about 700 x 129.6 um, 5.4 to 1.
+     - Accepted as about 5 to 1. The outline is measured again at every
+       placement of the top.
+     - run r06.
+   * - C6
+     - minor
+     - CTRL.EFFICIENCY could be changed during the drain of a switch or test
+       freeze while the queues still issued commands.
+     - EFFICIENCY is writable only before the first release or in a drained
+       test freeze.
+     - fsp run (efficiency ignored while released, taken in a test freeze).
+   * - C7
+     - minor
+     - The mirrored partitions reverse the order of the write-data pins in
+       slices 0 and 2 against slices 1 and 3.
+     - The integration notes state the order within each slice for the PHY's
+       pin map.
+     - none; a floorplan property.
 
 The runs are those of the testbench in the specification, section 10.2. The
 review also worked through the sector split and pair interleave, the

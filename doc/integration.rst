@@ -128,8 +128,19 @@ frozen until the PHY answers, since it has no time-out.
 
 The block issues REF for each sub-channel at the mean interval tREFI, also
 while frozen and during BIST, and nothing else refreshes the DRAM. Refresh
-pauses only between a core reset and the release that follows it
-(section 2).
+pauses between a core reset and the release that follows it (section 2), and
+from the PREA of a switch to its release. At most eight refreshes are owed,
+and one that falls due beyond that is dropped without a status bit. The PHY
+must therefore finish a frequency-set handshake within seven tREFI (about
+24,500 cycles at the reset values), and software must set CTRL.START soon
+enough after a core reset that the reset, the 1,024-cycle quiet time and the
+handshake fit in the DRAM's refresh allowance.
+
+The partitions u_qsched0 and u_qsched2 are mirrored, so the write-data pins
+of sub-channels 0 and 2 run from bit 287 in the west to bit 0 in the east,
+and those of sub-channels 1 and 3 from bit 0 to bit 287. The PHY's pin map of
+each slice must follow this order, or the board-level connection must
+reverse it.
 
 5 Read-return block
 ===================

@@ -256,7 +256,7 @@ Table 6 gives the CTRL fields.
 Bit  Field        Reset Meaning
 ==== ============ ===== ===============================================================
 0    START        0     set by software once the timing sets are written; starts the release after reset; later writes have no effect until the next core reset
-1    EFFICIENCY   0     command-bus mode, 1 for efficiency mode; a write changes it only while STATUS.FROZEN is 1
+1    EFFICIENCY   0     command-bus mode, 1 for efficiency mode; a write changes it only before the first release or while STATUS.TEST_FROZEN is 1
 2    TEST_FREEZE  0     test freeze request; a clear takes effect only while BIST_MODE is already 0 and no BIST run is busy
 3    BIST_MODE    0     selects the BIST collars; a write changes it only while STATUS.TEST_FROZEN is 1 and no BIST run is busy
 ==== ============ ===== ===============================================================
@@ -327,7 +327,7 @@ k   Name    Reset Rule
 9   tRTP    7     RD to PRE, same bank
 10  tRFC    252   REF to any command of the sub-channel
 11  tREFI   3510  mean interval between REF commands of the sub-channel
-12  AGE     512   waiting time after which an entry is served first, section 4.2
+12  AGE     512   waiting time after which an entry is served first, section 4.2, at least 64
 === ======= ===== =================================================================
 
 Table 11 gives the front-end registers.
@@ -364,9 +364,12 @@ Bit Macro                        Controller
 
 After a core reset the block is frozen. Both timing sets take every write.
 Software writes the timing sets and sets CTRL.START. The block then waits
-until at least 1,024 cycles have passed since the reset ended, runs the DFI
-handshake for set 0, issues PREA on every sub-channel and releases traffic.
-Fills that arrive in those first 1,024 cycles are discarded.
+until at least 1,024 cycles have passed since the reset ended and
+``dfi_init_complete`` is high, issues PREA on every sub-channel, which closes
+any row that the reset left open, runs the DFI handshake for set 0 and
+releases traffic. Fills that arrive in those first 1,024 cycles are
+discarded. CTRL.EFFICIENCY can be written until this first release, and later
+only in a drained test freeze.
 
 4.2 Requests and scheduling
 ---------------------------

@@ -67,7 +67,7 @@ step frontend-function verdict_of frontend-function signoff/mcs_frontend.toml \
 step frontend-synth make -f flow/flow.mk LEVEL=mcs_frontend NUM_CORES=4 flow-synth
 step frontend-early verdict_of frontend-early signoff/mcs_frontend.toml \
   --early "${FE_ODB}" --out build/signoff/ci-frontend-early -j 4
-step top-synth make -f flow/flow.mk LEVEL=mcs_top NUM_CORES=4 flow-synth
+step top-netlist make -f flow/top.mk TOP_CORES=4 top-netlist
 step top-early verdict_of top-early signoff/mcs_top.toml \
   --early "${TOP_NETLIST}" --out build/signoff/ci-top-early -j 4
 

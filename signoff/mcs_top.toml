@@ -26,6 +26,22 @@ name = "shift"
 sdc  = ["constraints/mcs_top/mcs_top.sdc"]
 
 # ============================================================================
+# Port budgets beyond the locked ones
+# ============================================================================
+# Scan ports are timed in every mode against clk, half a period each way, and
+# in shift mode every other port keeps the delay of its functional budget.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_ns   = [0, 0.39]
+output_ns  = [0, 0.39]
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+Runs
+====
+
+Each run below was made from the repository at the commit named in its record
+or, for rows without a record, at the commit of the same day that changed the
+level last. Setup and hold are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of
+setup uncertainty; placed figures use estimated wires and ideal clocks,
+later stages the built tree. Area is the core area with its utilization
+(cells, taps and macros over the core). A dash marks a figure that the stage
+does not give.
+
+=== ============ ======================== ======== ======== ========= ======== === ============================ ======
+Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area                         Record
+=== ============ ======================== ======== ======== ========= ======== === ============================ ======
+1   mcs_qsched   placement, depth 64      0.000    0.000    -0.010    \-       \-  16,305 um2, 50.21%           r01
+2   mcs_qsched   placement, depth 48      0.000    0.000    \-        \-       \-  13,372 um2, 52.08%           r01
+3   mcs_frontend placement, 14 chains     +0.074   0.000    -0.000    \-       \-  7,984 um2, 52.93%            r02
+4   mcs_top      placement                -0.297   -184.663 +0.011    \-       \-  85,348 um2, 669.7 x 127.4 um r06
+5   mcs_top      placement                +0.126   0.000    +0.011    \-       \-  88,850 um2, 697.2 x 127.4 um r06
+6   mcs_qsched   clock tree, 102.6 um row -0.008   -0.046   +0.015    \-       \-  13,679 um2, 53.08%           r07
+7   mcs_frontend global route             +0.014   0.000    +0.018    0        \-  8,922 um2, 52.25%            r07
+8   mcs_frontend detailed route, GDS      \-       \-       \-        0        0   8,922 um2                    r07
+=== ============ ======================== ======== ======== ========= ======== === ============================ ======

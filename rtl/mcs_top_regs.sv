@@ -47,6 +47,21 @@ module mcs_top_regs (
 
   logic bist_busy;
 
+  // The command-bus mode may change only while no queue issues: before the
+  // first release after reset, or in a drained test freeze.
+  logic ever_released;
+  logic mode_writable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ever_released <= 1'b0;
+    end else if (released) begin
+      ever_released <= 1'b1;
+    end
+  end
+
+  assign mode_writable = test_frozen || !ever_released;
+
   // ---------------------------------------------------------------------------
   // CTRL
   // ---------------------------------------------------------------------------
@@ -61,7 +76,7 @@ module mcs_top_regs (
       bist_mode   <= 1'b0;
     end else if (write_ctrl) begin
       start <= reg_wdata[0];
-      if (frozen) begin
+      if (mode_writable) begin
         efficiency <= reg_wdata[1];
       end
       if (reg_wdata[2] || (!bist_mode && !bist_busy)) begin

@@ -102,15 +102,16 @@ module mcs_top_sequencer (
   // Sequence
   // ---------------------------------------------------------------------------
   logic switching;
+  logic starting;
   logic finish;
 
-  assign finish = ((state == STATE_INIT_RISE) && init_complete_q && switching) ||
-                  ((state == STATE_CLOSE) && (banks_closed == 4'hF) && !switching);
+  assign finish = (state == STATE_INIT_RISE) && init_complete_q && (switching || starting);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= STATE_RESET;
       switching      <= 1'b0;
+      starting       <= 1'b0;
       freeze         <= 1'b1;
       dram_ready     <= 1'b0;
       close_all      <= 1'b0;
@@ -119,12 +120,14 @@ module mcs_top_sequencer (
       dfi_frequency  <= 1'b0;
     end else begin
       case (state)
-        // A core reset can cut a handshake that the PHY is still answering,
-        // so a new one starts only while dfi_init_complete is high.
+        // Rows that a core reset left open are closed before the handshake
+        // for set 0, as in a switch, and no command leaves before the PHY
+        // reports dfi_init_complete.
         STATE_RESET: begin
           if (started && !fill_discard && init_complete_q) begin
-            state          <= STATE_INIT_FALL;
-            dfi_init_start <= 1'b1;
+            state     <= STATE_CLOSE;
+            starting  <= 1'b1;
+            close_all <= 1'b1;
           end
         end
 
@@ -137,24 +140,20 @@ module mcs_top_sequencer (
         STATE_INIT_RISE: begin
           if (init_complete_q) begin
             dfi_init_start <= 1'b0;
-            if (switching) begin
-              fsp_sel   <= dfi_frequency;
-              switching <= 1'b0;
-            end else begin
-              state     <= STATE_CLOSE;
-              close_all <= 1'b1;
-            end
+            fsp_sel        <= dfi_frequency;
+            switching      <= 1'b0;
+            starting       <= 1'b0;
           end
         end
 
+        // A core reset can cut a handshake that the PHY is still answering,
+        // so a new one starts only while dfi_init_complete is high.
         STATE_CLOSE: begin
-          if ((banks_closed == 4'hF) && (!switching || init_complete_q)) begin
-            close_all <= 1'b0;
-            if (switching) begin
-              state          <= STATE_INIT_FALL;
-              dfi_init_start <= 1'b1;
-              dfi_frequency  <= !fsp_sel;
-            end
+          if ((banks_closed == 4'hF) && init_complete_q) begin
+            close_all      <= 1'b0;
+            state          <= STATE_INIT_FALL;
+            dfi_init_start <= 1'b1;
+            dfi_frequency  <= starting ? 1'b0 : !fsp_sel;
           end
         end
 

@@ -69,8 +69,8 @@ module mcs_tb_dfi_checker
     was_in_reset = core_in_reset;
     if (prea_check) begin
       prea_check = 1'b0;
-      if (!init_done) begin
-        fail($sformatf("sub-channel %0d: PREA after reset before the initialization handshake", SUBCHANNEL));
+      if (init_done) begin
+        fail($sformatf("sub-channel %0d: initialization handshake after reset before PREA", SUBCHANNEL));
       end
     end
   endfunction

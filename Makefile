@@ -10,7 +10,7 @@ SRAM_MODELS := tb/models/mcs_sram_fault_pkg.sv tb/models/asap7_icg.sv \
                tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv \
                tb/models/fakeram7_256x32.sv tb/models/fakeregfile_64x64.sv
 
-.PHONY: help ci model xcheck signoff place synth
+.PHONY: help ci model xcheck signoff place synth handoff
 
 help:
 	@echo "make ci        checks of every landing (the CI entry)"
@@ -18,6 +18,7 @@ help:
 	@echo "make xcheck    four-state check of control outputs after reset (Icarus)"
 	@echo "make model     Murphi models of the protocol (outside CI)"
 	@echo "make signoff   every level from a clean checkout, then signoff and the own checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of every level under build/handoff"
 
 # ============================================================================
 # Continuous integration
@@ -51,3 +52,39 @@ synth:
 place:
 	$(FLOW) LEVEL=mcs_qsched flow-place
 	$(FLOW) LEVEL=mcs_frontend flow-place
+
+# ============================================================================
+# Full build and sign-off
+# ============================================================================
+# Every level from a clean checkout, each sign-off run in its own folder, and
+# the project's own checks. Its failures are the next work.
+LEVELS := mcs_qsched mcs_frontend mcs_top
+
+signoff:
+	$(FLOW) LEVEL=mcs_qsched flow-all
+	$(FLOW) LEVEL=mcs_frontend flow-all
+	$(MAKE) --no-print-directory -f flow/top.mk top-place
+	$(MAKE) xcheck
+	$(MAKE) model
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(NUM_CORES) || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# A view that the build has not made stops this target with its name.
+handoff:
+	for level in $(LEVELS); do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  mkdir -p build/handoff/$$level; \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.sdc build/handoff/$$level/ || exit 1; \
+	  cp build/signoff/$$level/parasitics/*.spef build/handoff/$$level/ || exit 1; \
+	  cp constraints/$$level/$$level.sdc build/handoff/$$level/$$level.modes.sdc || exit 1; \
+	done
+	for level in mcs_qsched mcs_frontend; do \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_slow.lib \
+	     build/$$level/views/$${level}_fast.lib build/handoff/$$level/ || exit 1; \
+	done

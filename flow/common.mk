@@ -10,8 +10,14 @@ export DESIGN_NICKNAME = $(DESIGN_NAME)
 # ============================================================================
 # Synthesis
 # ============================================================================
-export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/mcs_pkg.sv \
-                        $(filter-out %/mcs_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# A partition reads the files of its own sign-off design, so that a change
+# elsewhere in the RTL does not synthesize it again.
+LEVEL_DESIGN = $(wildcard $(PROJECT_DIR)/designs/$(DESIGN_NAME).json)
+LEVEL_FILES  = $(if $(LEVEL_DESIGN),$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(LEVEL_DESIGN)))
+
+export VERILOG_FILES ?= $(if $(LEVEL_FILES),$(addprefix $(PROJECT_DIR)/,$(LEVEL_FILES)), \
+                        $(PROJECT_DIR)/rtl/mcs_pkg.sv \
+                        $(filter-out %/mcs_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
 export SDC_FILE       = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)/$(DESIGN_NAME).sdc
 
 export SYNTH_HDL_FRONTEND     = slang
@@ -56,7 +62,39 @@ export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
 # ============================================================================
-# Later stages
+# Clock tree
+# ============================================================================
+# The tree is built without repair. The hook hangs the SRAMs on it, reads the
+# constraints again with the tree built, and repairs setup and hold at both
+# corners. SDC_FILE is not set in that stage, so the path goes under a name
+# of its own. The hold margin covers the top's flat timing, which reads hold
+# inside a partition a few picoseconds worse than the partition alone.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export MCS_SDC_FILE           = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 6
+
+# Leaves of up to 40 registers within 40 um halve the buffer count of the
+# automatic clustering, at the same insertion delay. The tree builder's
+# dummy loads are left out: each took a full leaf past the fanout limit.
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
+                  -dont_use_dummy_load
+
+# ============================================================================
+# Routing
+# ============================================================================
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
+
+# Decap cells carry M1 shapes and are placed after detailed routing, where
+# they can break spacing to the wires, so the rows get plain filler.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# ============================================================================
+# Final stage
 # ============================================================================
 export GDS_ALLOW_EMPTY     = fake.*
 export SKIP_REPORT_METRICS = 1

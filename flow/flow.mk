@@ -1,11 +1,12 @@
 # ============================================================================
-# flow.mk : partition flow from synthesis through placement
+# flow.mk : partition flow from synthesis to GDS
 # ============================================================================
 FLOW_MK := $(lastword $(MAKEFILE_LIST))
 
-LEVEL     ?= mcs_qsched
-NUM_CORES ?= 4
-FLOW_HOME ?= /opt/orfs/flow
+LEVEL       ?= mcs_qsched
+NUM_CORES   ?= 4
+ROUTE_CORES ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD_ROOT ?= build
@@ -26,6 +27,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DONT_USE_CELLS='$(DONT_USE)' \
        $(if $(RTL_FILES),VERILOG_FILES='$(RTL_FILES)')
 
+# Routing runs on more threads; the thread count is no input of a stage.
+ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
+
 STAGE = python3 flow/stage.py --work $(LEVEL_BUILD) --objects $(LEVEL_OBJECTS) --orfs "$(ORFS)"
 
 # OpenROAD with the level's resolved flow settings in its environment
@@ -34,7 +38,7 @@ OPENROAD_IN_FLOW = bash -c 'source $(LEVEL_OBJECTS)/vars.sh && exec openroad -no
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: flow-synth flow-floorplan flow-gpl flow-check-gpl flow-place
+.PHONY: flow-synth flow-floorplan flow-gpl flow-check-gpl flow-place flow-cts flow-grt flow-route flow-final flow-all
 
 flow-synth:
 	$(STAGE) synth --orfs-stage synth --outputs $(LEVEL_RESULTS)/1_synth.odb -- \
@@ -45,7 +49,7 @@ flow-floorplan: flow-synth
 	  $(ORFS) do-floorplan
 
 flow-gpl: flow-floorplan
-	$(STAGE) gpl --after floorplan --orfs-stage place --files flow/scripts/scan_stitch.tcl --outputs $(LEVEL_RESULTS)/3_3_place_gp.odb -- \
+	$(STAGE) gpl --after floorplan --orfs-stage place --files flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl --outputs $(LEVEL_RESULTS)/3_3_place_gp.odb -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
@@ -58,16 +62,39 @@ flow-place: flow-check-gpl
 	$(STAGE) place --after check-gpl --orfs-stage place --outputs $(LEVEL_RESULTS)/3_place.odb -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+flow-cts: flow-place
+	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
+	  $(ORFS) do-4_1_cts do-4_cts
+
+# Judged here: overflow and slack on the global routes.
+flow-grt: flow-cts
+	$(STAGE) grt --after cts --orfs-stage grt --outputs $(LEVEL_RESULTS)/5_1_grt.odb -- \
+	  $(ORFS_ROUTE) do-5_1_grt
+
+flow-route: flow-grt
+	$(STAGE) route --after grt --orfs-stage route --outputs $(LEVEL_RESULTS)/5_route.odb -- \
+	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-final: flow-route
+	$(STAGE) final --after route --orfs-stage final --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \
+	  $(ORFS) do-finish do-gds
+
+flow-all: flow-final
+
 # ============================================================================
-# Checks and pictures of the placed level
+# Checks, reports and pictures of a level
 # ============================================================================
 .PHONY: flow-vars flow-check-floorplan flow-check-floorplan-bad flow-report flow-picture
 
-CHECK_STAGE ?= 3_place
+CHECK_STAGE   ?= 3_place
+REPORT_STAGE  ?= 3_place
+PICTURE_STAGE ?= 3_place
 
-# the level's resolved settings, for OPENROAD_IN_FLOW
+# the level's resolved settings, for OPENROAD_IN_FLOW, written under the
+# lock that the stages take for the same file
 flow-vars:
-	$(ORFS) vars > /dev/null
+	mkdir -p $(LEVEL_OBJECTS)
+	flock $(LEVEL_OBJECTS)/vars.lock $(ORFS) vars > /dev/null
 
 flow-check-floorplan: flow-vars
 	env CHECK_ODB=$(LEVEL_RESULTS)/$(CHECK_STAGE).odb $(OPENROAD_IN_FLOW) scripts/check_floorplan.tcl
@@ -79,16 +106,16 @@ flow-check-floorplan-bad: flow-vars
 	grep "FLOORPLAN FAIL routing" $(LEVEL_BUILD)/check_floorplan_bad.log
 
 flow-report: flow-vars
-	env REPORT_ODB=$(LEVEL_RESULTS)/3_place.odb $(OPENROAD_IN_FLOW) flow/scripts/report_placed.tcl \
-	  | tee $(LEVEL_BUILD)/placed_report.txt
+	env REPORT_ODB=$(LEVEL_RESULTS)/$(REPORT_STAGE).odb REPORT_STAGE=$(REPORT_STAGE) REPORT_DIR=$(LEVEL_BUILD) \
+	  $(OPENROAD_IN_FLOW) flow/scripts/report_stage.tcl | tee $(LEVEL_BUILD)/report_$(REPORT_STAGE).txt
 
 # The layout view skips cells under a pixel, so the picture is drawn large,
 # then scaled and cut to 32 colours to stay well under 200 kB.
 flow-picture: flow-vars
-	env PICTURE_ODB=$(LEVEL_RESULTS)/3_place.odb PICTURE_PNG=$(LEVEL_BUILD)/$(LEVEL)_placed_full.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_IN_FLOW) flow/scripts/picture.tcl
-	convert $(LEVEL_BUILD)/$(LEVEL)_placed_full.png -resize 600x -colors 32 png8:$(LEVEL_BUILD)/$(LEVEL)_placed.png
-	test $$(stat -c %s $(LEVEL_BUILD)/$(LEVEL)_placed.png) -lt 200000
+	env PICTURE_ODB=$(LEVEL_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE)_full.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_IN_FLOW) flow/scripts/picture.tcl
+	convert $(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE)_full.png -resize 600x -colors 32 png8:$(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE).png
+	test $$(stat -c %s $(LEVEL_BUILD)/$(LEVEL)_$(PICTURE_STAGE).png) -lt 200000
 
 # ============================================================================
 # Continuous integration

@@ -2,10 +2,13 @@
 # ============================================================================
 # stage.py : rerun a flow stage when its inputs' content changes
 # ============================================================================
-# A stage's hash covers the stage before it, the ORFS variables of its stage,
-# and the content of every file they name. File dates play no part.
+# A stage's hash covers the outputs of the stage before it, the ORFS
+# variables of its stage, and the content of every file they name. File
+# dates play no part, and a stage that is run again with the same outputs
+# leaves the later stages as they are.
 
 import argparse
+import fcntl
 import hashlib
 import os
 import shlex
@@ -15,17 +18,30 @@ import sys
 import yaml
 
 
+# settings that name no input of a stage
+IGNORED = {"WORK_HOME", "DESIGN_CONFIG", "CHECK_STAGE", "REPORT_STAGE", "PICTURE_STAGE", "ROUTE_CORES"}
+
+# variables that name files the flow writes, whose content is no input
+OUTPUTS = {"GDS_FINAL_FILE", "GDS_MERGED_FILE"}
+
+
 def orfs_variables(orfs, objects_dir):
-    subprocess.run(shlex.split(orfs) + ["vars"], check=True, stdout=subprocess.DEVNULL)
+    # Other make targets of the level write vars.sh too, with their own
+    # command-line settings, so it is written and read under a lock.
+    os.makedirs(objects_dir, exist_ok=True)
+    with open(os.path.join(objects_dir, "vars.lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        subprocess.run(shlex.split(orfs) + ["vars"], check=True, stdout=subprocess.DEVNULL)
+        with open(os.path.join(objects_dir, "vars.sh")) as handle:
+            lines = handle.readlines()
     values = {}
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    with open(os.path.join(objects_dir, "vars.sh")) as handle:
-        for line in handle:
-            if not line.startswith("export "):
-                continue
-            name, _, value = line[len("export "):].rstrip("\n").partition("=")
-            value = value.strip('"').replace("${FLOW_HOME}", flow_home)
-            values[name] = value
+    for line in lines:
+        if not line.startswith("export "):
+            continue
+        name, _, value = line[len("export "):].rstrip("\n").partition("=")
+        value = value.strip('"').replace("${FLOW_HOME}", flow_home)
+        values[name] = value
     return values
 
 
@@ -63,9 +79,11 @@ def main():
     digest = hashlib.sha256()
     listing = []
 
-    # previous stage
+    # previous stage, by its outputs where it has any
     if options.after:
-        previous = os.path.join(stamp_dir, options.after + ".sha256")
+        previous = os.path.join(stamp_dir, options.after + ".outputs")
+        if not os.path.exists(previous):
+            previous = os.path.join(stamp_dir, options.after + ".sha256")
         if not os.path.exists(previous):
             sys.exit(f"stage {options.stage}: stage {options.after} has not run")
         with open(previous) as handle:
@@ -81,11 +99,14 @@ def main():
             wanted = stages.get(name)
             if wanted and options.orfs_stage not in wanted and "All stages" not in wanted:
                 continue
-            # the project's own settings come in through --files
-            if name.endswith("_DIR") or name.startswith("MCS_") or name in ("WORK_HOME", "DESIGN_CONFIG"):
+            # the project's own settings come in through --files, and the
+            # report and check targets' settings are no input of a stage
+            if name.endswith("_DIR") or name.startswith("MCS_") or name in IGNORED:
                 continue
             digest.update(f"{name}={values[name]}\n".encode())
             listing.append(f"{name}={values[name]}")
+            if name in OUTPUTS:
+                continue
             for word in values[name].split():
                 if os.path.isfile(word):
                     named_files.add(os.path.abspath(word))
@@ -113,6 +134,12 @@ def main():
         sys.exit(result.returncode)
     with open(stamp, "w") as handle:
         handle.write(wanted_hash + "\n")
+    if options.outputs:
+        produced = hashlib.sha256()
+        for path in options.outputs:
+            file_digest(path, produced)
+        with open(stamp.replace(".sha256", ".outputs"), "w") as handle:
+            handle.write(produced.hexdigest() + "\n")
     with open(stamp.replace(".sha256", ".inputs"), "w") as handle:
         handle.write("\n".join(listing) + "\n")
 

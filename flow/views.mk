@@ -10,12 +10,17 @@ VIEW_STAGE ?= 3_place
 VIEW_ROOT  ?= build
 VIEW_CORES ?= 4
 
+# the flow's two corners, and typical for sign-off's typical corner and power
+VIEW_CORNERS = slow fast typical
+
 view_results = $(VIEW_ROOT)/$(1)/results/asap7/$(1)/base
 view_dir     = $(VIEW_ROOT)/$(1)/views
-view_outputs = $(call view_dir,$(1))/$(1).lef $(call view_dir,$(1))/$(1)_slow.lib $(call view_dir,$(1))/$(1)_fast.lib
+view_outputs = $(foreach corner,$(VIEW_CORNERS),$(call view_dir,$(1))/$(1)_$(corner).lib) $(call view_dir,$(1))/$(1).lef
 
-# OpenROAD with the partition's resolved flow settings in its environment
-view_openroad = bash -c 'source $(VIEW_ROOT)/$(1)/objects/asap7/$(1)/base/vars.sh && exec openroad -no_splash -threads $(VIEW_CORES) -exit "$$0"'
+# OpenROAD with the partition's resolved flow settings in its environment,
+# from a copy taken under the flow's lock
+view_objects  = $(VIEW_ROOT)/$(1)/objects/asap7/$(1)/base
+view_openroad = bash -c 'source $(call view_dir,$(1))/vars.sh && exec openroad -no_splash -threads $(VIEW_CORES) -exit "$$0"'
 
 # ============================================================================
 # Views of each partition
@@ -37,10 +42,11 @@ views-mcs_qsched views-mcs_frontend: views-%:
 # One session for the LEF and one for each corner.
 view-write:
 	mkdir -p $(call view_dir,$(VIEW_LEVEL))
+	flock $(call view_objects,$(VIEW_LEVEL))/vars.lock cp $(call view_objects,$(VIEW_LEVEL))/vars.sh $(call view_dir,$(VIEW_LEVEL))/vars.sh
 	env VIEW_ODB=$(call view_results,$(VIEW_LEVEL))/$(VIEW_STAGE).odb \
 	    VIEW_LEF=$(call view_dir,$(VIEW_LEVEL))/$(VIEW_LEVEL).lef \
 	  $(call view_openroad,$(VIEW_LEVEL)) flow/scripts/views_lef.tcl
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  env VIEW_ODB=$(call view_results,$(VIEW_LEVEL))/$(VIEW_STAGE).odb VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner \
 	      VIEW_LIB=$(call view_dir,$(VIEW_LEVEL))/$(VIEW_LEVEL)_$$corner.lib \
 	    $(call view_openroad,$(VIEW_LEVEL)) flow/scripts/views_timing.tcl || exit 1; \

@@ -70,20 +70,30 @@ foreach net [$block getNets] {
 # ============================================================================
 # Utilisation
 # ============================================================================
+# Filler is left out, so a routed and filled level is judged alike.
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
+# The target is the final utilisation. The clock tree and hold repair add
+# cells after placement, so a placed level is held to the placed figure
+# that the outline was derived with.
+if {[regexp {^[4-6]_} [file tail $::env(CHECK_ODB)]]} {
+  set target $::env(MCS_UTILIZATION)
+} else {
+  set target $::env(MCS_PLACED_UTILIZATION)
+}
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilisation [expr {100.0 * $used / $core_area}]
-puts [format "utilisation %.2f%% of %.1f um2 (target %s%%)" $utilisation $core_area $::env(MCS_UTILIZATION)]
-if {abs($utilisation - $::env(MCS_UTILIZATION)) > 1.0} {
-  fail utilisation [format "%.2f%% is more than 1 point from %s%%" $utilisation $::env(MCS_UTILIZATION)]
+puts [format "utilisation %.2f%% of %.1f um2 (target %s%%)" $utilisation $core_area $target]
+if {abs($utilisation - $target) > 1.0} {
+  fail utilisation [format "%.2f%% is more than 1 point from %s%%" $utilisation $target]
 }
 
 # ============================================================================

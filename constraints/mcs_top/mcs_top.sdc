@@ -33,7 +33,7 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # ============================================================================
 # bist_mode is the output of the CTRL.BIST_MODE register. On the ASAP7 scan
 # flop that output is QN, which holds the inverse.
-set bist_mode_pin [get_pins -of_objects [get_cells u_regs/bist_mode*] -filter "direction == output"]
+set bist_mode_pin [get_pins -filter "direction == output" -of_objects [get_cells u_regs/bist_mode*]]
 set bist_mode_low [expr {[get_property $bist_mode_pin lib_pin_name] eq "QN" ? 1 : 0}]
 
 switch $mode {
@@ -54,7 +54,7 @@ switch $mode {
     set_case_analysis [expr {1 - $bist_mode_low}] $bist_mode_pin
   }
   shift {
-    # scan shift: clock gates held open through their SE pins
+    # scan shift: the partitions' clock gates held open through their SE pins
     set_case_analysis 1 [get_ports test_mode]
     # scan shift: every scan flop takes SI
     set_case_analysis 1 [get_ports scan_en]
@@ -90,8 +90,6 @@ source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-set half_period [expr {0.50 * $clock_period}]
-
 # ---------------------------------------------------------------- PHY
 set phy_outputs [get_ports {dfi0_* dfi1_* dfi2_* dfi3_* dfi_init_start dfi_frequency}]
 set_input_delay  {*}$outside -max 390 [get_ports dfi_init_complete]
@@ -118,35 +116,46 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_flit[*]}]
 
 # ---------------------------------------------------------------- scan
-# Chain 99 holds the ring-domain flops and shifts on ring_clk, every other
-# chain shifts on clk. Shift takes 4 ns at the ports. In the other modes the
-# SI pins are still timed, and the core chains take half the period there,
-# as in the partitions.
-if {$mode eq "shift"} {
-  set scan_delay 4000
-} else {
-  set scan_delay $half_period
+# The last chain holds the ring-domain flops and shifts on ring_clk, every
+# other chain shifts on clk. The ports take half of the 10 ns shift period
+# in every mode, as the partitions' scan ports do.
+set scan_delay 5000
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set core_scan_ports {}
-for {set chain 0} {$chain < 99} {incr chain} {
-  lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set core_scan_inputs  [get_ports -filter "direction == input" $core_scan_ports]
-set core_scan_outputs [get_ports -filter "direction == output" $core_scan_ports]
+set core_scan_inputs  [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
 
 set_input_delay  {*}$outside -max $scan_delay $core_scan_inputs
 set_input_delay  {*}$outside -min 0 $core_scan_inputs
 set_output_delay {*}$outside -max $scan_delay $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
-set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[99]}]
-set_input_delay  {*}$ring_outside -min 0 [get_ports {scan_in[99]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[99]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[99]}]
+set_input_delay  {*}$ring_outside -max $scan_delay [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay  {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max $scan_delay [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
+
+if {$mode ne "shift"} {
+  # At speed, scan_en is low, so no flop takes SI and scan_out is not
+  # observed. The clk chains' port paths keep the nine core cycles of the
+  # 10 ns shift clock, the only one on which they carry data.
+  set_multicycle_path 9 -setup -from $core_scan_inputs
+  # scan inputs at speed: hold stays on the launching edge
+  set_multicycle_path 8 -hold -from $core_scan_inputs
+  # scan outputs at speed: nine core cycles, as for the inputs
+  set_multicycle_path 9 -setup -to $core_scan_outputs
+  # scan outputs at speed: hold stays on the launching edge
+  set_multicycle_path 8 -hold -to $core_scan_outputs
+}
 
 # ---------------------------------------------------------------- test
 # Ports under case analysis in a mode keep their delay, which that mode ignores.
-set_input_delay  {*}$outside -max $half_period [get_ports {test_mode scan_en}]
+set_input_delay  {*}$outside -max $scan_delay [get_ports {test_mode scan_en}]
 set_input_delay  {*}$outside -min 0 [get_ports {test_mode scan_en}]
 
 # ============================================================================
@@ -157,6 +166,11 @@ set_input_delay  {*}$outside -min 0 [get_ports {test_mode scan_en}]
 # clocks are asynchronous.
 
 if {$mode eq "flow"} {
+  # The asynchronous resets are given a clock in the flow, so that its
+  # checks find every input and endpoint constrained.
+  set_input_delay 0 -clock clk [get_ports rst_n]
+  set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
   # The flow swaps every flop for its scan twin after the floorplan, and the
   # swap empties exceptions that name the old flops. The flow therefore
   # bounds the crossings of the two clocks as a whole.
@@ -171,6 +185,11 @@ if {$mode eq "flow"} {
   set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   # asynchronous resets: no hold relation to either clock
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+  # scan_en and test_mode change only between shift and capture, which both
+  # run on the 10 ns shift clock, and every signed-off mode holds them
+  # constant. The flow gives their paths that period rather than the core's.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 if {$mode ne "flow"} {

@@ -19,6 +19,9 @@ set pin_layers {M4 M5}
 # About 880 ports share the north edge, so pins may take adjacent M5 tracks.
 set pin_min_tracks 1
 
+# no output with a budget under half the period
+set pinned_ports {}
+
 # ---------------------------------------------------------------- macros
 # master, corner of the east edge, orientation (pins on the west edge)
 set macro_plan {

@@ -15,20 +15,25 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Sized from the synthesis at a queue depth of 48 (33,714 cells, 5,874
-# flops) for 52% of the core. Placed, the cells, taps and macros take about
-# 6,955 um2, so the core needs 13,375 um2, which is 152.4 um beside the
-# 87.75 um of rows.
-export DIE_AREA          = 0 0 154.6 90
-export CORE_AREA         = 1.08 1.08 153.52 88.92
-export MCS_UTILIZATION   = 52
+# The partition row is 102.6 um tall (380 rows of 0.27 um), which leaves
+# 372 rows of core inside the 1.08 um margins. Synthesis at a queue depth of
+# 48 gives 33,900 cells and 5,961 flops. Placed with scan flops, the cells
+# take 5,163 um2, the macros 1,790 um2 and the taps 42 um2. The clock tree
+# and hold repair add 5% to the cells and routing about 2% more, so about
+# 7,370 um2 are used at the end. At 52% that needs 14,170 um2 of core,
+# which is 141.1 um beside the 100.44 um of rows. The placed level then
+# stands at about 49.5%.
+export DIE_AREA               = 0 0 143.3 102.6
+export CORE_AREA              = 1.08 1.08 142.22 101.52
+export MCS_UTILIZATION        = 52
+export MCS_PLACED_UTILIZATION = 49.5
 
 # Keep-out around each macro: rows stop there and a placement blockage
 # covers it, which keeps cells off the pin edge.
-export MACRO_ROWS_HALO_X = 3
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_X      = 3
+export MACRO_ROWS_HALO_Y      = 2
 
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY     = 0.62
+export PLACE_DENSITY          = 0.62

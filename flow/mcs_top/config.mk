@@ -9,7 +9,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # ============================================================================
 # The partitions are hardened apart and enter as black boxes. The kept
 # hierarchy gives the allocators, the sequencer and the ring node their
-# module names, which the floorplan and the constraints find them by.
+# module names, which the constraints and the reports find them by.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_BLACKBOXES        = mcs_qsched mcs_frontend
@@ -89,6 +89,7 @@ export PDN_TCL       = $(FLOW_DIR)/mcs_top/pdn.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/mcs_top/pre_gpl.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mcs_top/post_gpl.tcl
 
 # ============================================================================

@@ -6,7 +6,6 @@ source $::env(MCS_PLAN)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set die   [$block getDieArea]
-set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc microns {value} {
@@ -67,7 +66,8 @@ proc span_of {reference from to row_bottom row_top} {
 }
 
 # ---------------------------------------------------------------- ports
-# Buses in bit order, chain k's scan_in beside its scan_out.
+# Ports in bit order across their buses, which puts chain k's scan_in
+# beside its scan_out.
 proc port_key {name} {
   if {[regexp {^(.+)\[([0-9]+)\]$} $name -> bus bit]} {
     return [list $bit $bus]

@@ -1,17 +1,14 @@
 # ============================================================================
 # post_gpl.tcl : stitch the top's own chains after global placement
 # ============================================================================
-# The partitions' chains already reach scan_in[89:0] and scan_out[89:0]
-# through the RTL. The top's own flops take chains 90 to 99: chain 99 holds
-# the ring_clk flops and the others the clk flops, cut into strips west to
-# east. Each clk chain runs east along the south strip of its slice and back
-# west along the north strip.
+# The partitions' chains reach their scan ports through the RTL. The top's
+# own chains are those whose scan_out the RTL ties low. The last of them
+# holds the ring_clk flops, and the others the clk flops, cut into slices
+# west to east. Each clk chain runs east along the south strip of its slice
+# and back west along the north strip.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-
-set first_chain 90
-set ring_chain  99
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -41,6 +38,34 @@ proc port_buffer {name input_net bterm} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $output_net
+}
+
+# the last load before the port and the driver behind the port's buffers
+proc driver_behind {bterm} {
+  set load $bterm
+  set net  [$bterm getNet]
+  set driver NULL
+  if {$net ne "NULL"} {
+    set driver [driver_of $net]
+  }
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set load [[$driver getInst] findITerm A]
+    set driver [driver_of [$load getNet]]
+  }
+  return [list $load $driver]
+}
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+# Global placement held scan_en untouched, and port buffering passed it by.
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch false
+set enable_loads [$scan_enable getITerms]
+set enable_net [port_buffer scan_en_buffer $scan_enable [$block findBTerm scan_en]]
+foreach iterm $enable_loads {
+  $iterm disconnect
+  $iterm connect $enable_net
 }
 
 # ============================================================================
@@ -73,6 +98,24 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# The top's own chains
+# ============================================================================
+set own_chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> k]} continue
+  set driver [lindex [driver_behind $bterm] 1]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    lappend own_chains $k
+  }
+}
+set own_chains [lsort -integer $own_chains]
+if {[llength $own_chains] < 2} {
+  utl::error FLW 956 "post_gpl.tcl: the RTL leaves [llength $own_chains] chains to the top, too few for two clock domains"
+}
+set ring_chain [lindex $own_chains end]
+set clk_chains [lrange $own_chains 0 end-1]
+
+# ============================================================================
 # Chain order
 # ============================================================================
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -94,11 +137,12 @@ proc loop_order {flops die_middle} {
 
 set chain_flops [dict create]
 set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
-set clk_chains [expr {$ring_chain - $first_chain}]
-set length [expr {([llength $clk_flops] + $clk_chains - 1) / $clk_chains}]
-for {set k 0} {$k < $clk_chains} {incr k} {
-  set slice [lrange $clk_flops [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
-  dict set chain_flops [expr {$first_chain + $k}] [loop_order $slice $die_middle]
+set length [expr {([llength $clk_flops] + [llength $clk_chains] - 1) / [llength $clk_chains]}]
+set slice_start 0
+foreach k $clk_chains {
+  set slice [lrange $clk_flops $slice_start [expr {$slice_start + $length - 1}]]
+  dict set chain_flops $k [loop_order $slice $die_middle]
+  incr slice_start $length
 }
 dict set chain_flops $ring_chain [loop_order [dict get $domains ring_clk] $die_middle]
 
@@ -151,19 +195,7 @@ dict for {k order} $chain_flops {
   # The RTL ties scan_out low. Follow the port back through its buffers to
   # the tie cell, and feed the first buffer, or the port, from the chain.
   set scan_out [$block findBTerm "scan_out\[$k\]"]
-  set port_net [$scan_out getNet]
-  set load $scan_out
-  set driver NULL
-  if {$port_net ne "NULL"} {
-    set driver [driver_of $port_net]
-  }
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set load [[$driver getInst] findITerm A]
-    set driver [driver_of [$load getNet]]
-  }
-  if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    utl::error FLW 954 "post_gpl.tcl: scan_out\[$k\] is driven by [[$driver getInst] getName], not a tie"
-  }
+  lassign [driver_behind $scan_out] load driver
   set tie_net [$load getNet]
   if {$tie_net ne "NULL"} {
     $load disconnect

@@ -9,9 +9,17 @@ set stage  $::env(VIEW_STAGE)
 set design $::env(DESIGN_NAME)
 
 # ---------------------------------------------------------------- design
+# The flow's corners are slow and fast. The typical view, which sign-off's
+# typical corner and power analysis read, takes the kit's typical libraries
+# and the same typical SRAM views.
 source $::env(PLATFORM_TCL)
 read_db $::env(VIEW_ODB)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty $library
 }
 
@@ -36,11 +44,29 @@ if {[file exists $spef]} {
 }
 
 # A built tree counts into the arcs, an ideal one does not.
-if {[regexp {^[4-6]_} $stage]} {
+set tree_built [regexp {^[4-6]_} $stage]
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
 # ---------------------------------------------------------------- view
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)
+
+# write_timing_model measures the clock tree path through the clock gates
+# even when the clock is ideal, and before the tree the gates drive their
+# registers unbuffered (about 680 ps at SS). The top, timing the view with
+# an ideal clock, takes that path off every arc, so it is set to zero to
+# match arcs that were timed with an ideal clock.
+if {!$tree_built} {
+  set handle [open $::env(VIEW_LIB)]
+  set text [read $handle]
+  close $handle
+  set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+  set count [regsub -all $tree_path $text {\10.0\20.0\3} text]
+  set handle [open $::env(VIEW_LIB) w]
+  puts -nonewline $handle $text
+  close $handle
+  utl::info FLW 935 "views_timing.tcl: $count clock tree paths set to zero for the ideal clock"
+}
 utl::info FLW 931 "views_timing.tcl: $design at $corner from $stage written to $::env(VIEW_LIB)"

@@ -1,6 +1,13 @@
 # ============================================================================
-# report_placed.tcl : size and slack of a placed level
+# report_stage.tcl : size and slack of a level at any stage
 # ============================================================================
+# REPORT_STAGE names the database in the level's results. Before the tree the
+# clocks are ideal and hold is only indicative. From the tree on the clocks
+# are propagated, and a routed level is extracted and read at each corner.
+
+set stage $::env(REPORT_STAGE)
+set results [file dirname $::env(REPORT_ODB)]
+
 source $::env(PLATFORM_TCL)
 read_db $::env(REPORT_ODB)
 
@@ -10,9 +17,30 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $library
   }
 }
+
+set tree_built [regexp {^[4-6]_} $stage]
+set routed     [regexp {^(5_2|5_3|5_route|6_)} $stage]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+
+# ---------------------------------------------------------------- parasitics
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(REPORT_DIR) $stage.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted, read at each corner"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,6 +54,7 @@ set cells 0
 set flops 0
 set slvt  0
 set taps  0
+set buffers 0
 set cell_area  0.0
 set tap_area   0.0
 set macro_area 0.0
@@ -37,18 +66,24 @@ foreach inst [$block getInsts] {
   } elseif {[string match TAPCELL* $name]} {
     incr taps
     set tap_area [expr {$tap_area + [area_of $master]}]
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + [area_of $master]}]
     if {[regexp {^(SDF|DFF)} $name]} { incr flops }
+    if {[regexp {^(BUF|HB)} $name]} { incr buffers }
     if {[string match *_SL $name]} { incr slvt }
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
 
-puts [format "%-28s %d" "cells (no taps)" $cells]
+puts [format "%-28s %s" "stage" $stage]
+puts [format "%-28s %s" "parasitics" $parasitics]
+puts [format "%-28s %d" "cells (no taps, no fill)" $cells]
 puts [format "%-28s %d" "flops" $flops]
+puts [format "%-28s %d" "buffers" $buffers]
 puts [format "%-28s %d (%.1f%%)" "SLVT cells" $slvt [expr {100.0 * $slvt / $cells}]]
 puts [format "%-28s %d" "tap cells" $taps]
 puts [format "%-28s %.1f um2" "cell area" $cell_area]
@@ -57,10 +92,17 @@ puts [format "%-28s %.1f um2 (%.2f x %.2f um)" "core area" $core_area [expr {[$c
 puts [format "%-28s %.2f%%" "utilisation" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # ---------------------------------------------------------------- slack
-# ideal clocks, so hold is only indicative here
-puts [format "%-28s %.3f ns" "setup WNS" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+foreach corner $::env(CORNERS) {
+  puts [format "%-28s %.3f ns" "setup WNS $corner" [expr {[sta::worst_slack -corner $corner -max] / 1000.0}]]
+  puts [format "%-28s %.3f ns" "hold WNS $corner" [expr {[sta::worst_slack -corner $corner -min] / 1000.0}]]
+}
 puts [format "%-28s %.3f ns" "setup TNS" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-puts [format "%-28s %.3f ns" "hold WNS (ideal clock)" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts [format "%-28s %.3f ns" "hold TNS" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+if {$tree_built} {
+  report_clock_skew -digits 3
+  report_clock_min_period
+}
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # ---------------------------------------------------------------- worst paths
 # One path an endpoint. Levels count the cells between start and end.
@@ -91,3 +133,5 @@ report_paths "worst setup paths" \
   [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
 report_paths "worst setup paths between registers and memories" \
   [find_timing_paths -path_delay max -from [all_registers] -to [all_registers] -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+report_paths "worst hold paths" \
+  [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]

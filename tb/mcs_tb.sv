@@ -45,7 +45,7 @@ module mcs_tb;
   // loaded shows up as a timing violation.
   int profile_a [$]       = '{T_RCD, 18, T_RTW, 12, T_FAW, 40};
   int profile_b [$]       = '{T_RCD, 22, T_RP, 20, T_RAS, 44, T_RTW, 14, T_WTR, 15, T_WR, 20};
-  int profile_refresh [$] = '{T_RCD, 18, T_RTW, 12, T_FAW, 40, T_REFI, 4000, T_RFC, 40, T_AGE, 96};
+  int profile_refresh [$] = '{T_RCD, 40, T_RAS, 44, T_RTW, 12, T_FAW, 40, T_REFI, 4000, T_RFC, 40, T_AGE, 256};
   localparam int PROFILE_FULL [13] = '{18, 17, 40, 8, 40, 2, 12, 13, 18, 8, 260, 3000, 400};
 
   function automatic int qsched_register(input int subchannel, input int index);
@@ -225,7 +225,11 @@ module mcs_tb;
       .command_type   (command_type[s]),
       .command_bank   (command_bank[s]),
       .wrdata_valid   (wrdata_valid[s]),
-      .wrdata         (wrdata[s])
+      .wrdata         (wrdata[s]),
+      .init_start     (dfi_init_start),
+      .init_complete  (dfi_init_complete),
+      .report_valid   (rdc_valid[s]),
+      .report_kind    (rdc_kind[2*s +: 2])
     );
   end
 
@@ -528,6 +532,40 @@ module mcs_tb;
     $finish;
   endtask
 
+  // steady window search
+  function automatic bit steady_window(input longint from, input longint to, input int length, input int settle,
+                                       output longint start);
+    longint events [$];
+    longint next_event;
+    events = disturbances;
+    events.sort();
+    start = from;
+    while (start + length <= to) begin
+      next_event = -1;
+      foreach (events[k]) begin
+        if (next_event < 0 && events[k] >= start) begin
+          next_event = events[k];
+        end
+      end
+      if (next_event < 0 || next_event >= start + length) begin
+        return 1'b1;
+      end
+      start = next_event + settle;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int count_between(input longint times [$], input longint from, input longint to);
+    int count;
+    count = 0;
+    foreach (times[k]) begin
+      if (times[k] >= from && times[k] < to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // ================================================================= tests
 
   // ---------------------------------------------------------------- workload
@@ -535,8 +573,6 @@ module mcs_tb;
     longint from;
     longint stream_end;
     longint start;
-    longint next_event;
-    longint events [$];
     int     reads;
     bit     found;
     bit [LINE_W-1:0] line;
@@ -558,24 +594,7 @@ module mcs_tb;
     stream_end = u_fabric.last_accept;
     drain(3000);
 
-    // steady window search
-    events = disturbances;
-    events.sort();
-    start  = from;
-    found  = 1'b0;
-    while (!found && start + 1000 <= stream_end) begin
-      next_event = -1;
-      foreach (events[k]) begin
-        if (next_event < 0 && events[k] >= start) begin
-          next_event = events[k];
-        end
-      end
-      if (next_event < 0 || next_event >= start + 1000) begin
-        found = 1'b1;
-      end else begin
-        start = next_event + 300;
-      end
-    end
+    found = steady_window(from, stream_end, 1000, 300, start);
     if (!found) begin
       fail("no steady 1,000-cycle window without refresh, row commands or fills");
     end else begin
@@ -638,6 +657,10 @@ module mcs_tb;
 
   // ------------------------------------------------------------------ writes
   task automatic test_writes();
+    longint from;
+    longint start;
+    int     writes;
+
     watchdog_limit = 20000;
     start_block(1'b1, profile_a);
     wait_release(3000);
@@ -649,10 +672,25 @@ module mcs_tb;
     drain(2000);
 
     // one pair, one row
+    from = cycle;
     for (int i = 0; i < 300; i++) begin
       void'(write_line(make_line(0, 2, 4, i % 60), 0, 0));
     end
     wait_fabric(4000);
+
+    // Row-hit writes with their data in take one command slot in two on each sub-channel, less
+    // a tenth for the beat port.
+    if (!steady_window(from + 100, u_fabric.last_accept, 200, 50, start)) begin
+      fail("no steady 200-cycle window in the one-pair write stream");
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        writes = count_between(write_commands[s], start, start + 200);
+        note($sformatf("sub-channel %0d: %0d WR in 200 cycles from cycle %0d", s, writes, start));
+        if (writes < 90) begin
+          fail($sformatf("sub-channel %0d issued %0d WR in a steady 200-cycle window of row-hit writes", s, writes));
+        end
+      end
+    end
 
     // both pairs, random beat gaps
     for (int i = 0; i < 200; i++) begin
@@ -923,6 +961,41 @@ module mcs_tb;
     wait_release(3000);
     wait_fabric(4000);
     drain(3000);
+
+    // reset inside a switch handshake
+    switch_cut_by_reset();
+  endtask
+
+  // The PHY keeps dfi_init_complete low past the quiet time, so the block must wait for its late
+  // answer before the handshake of the start, and must come up on set 0.
+  task automatic switch_cut_by_reset();
+    int waited;
+
+    phy_switch_delay = 1400;
+    ring_write(REG_COMMAND, COMMAND_FSP_SWITCH);
+    waited = 0;
+    while (!handshake_busy && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!handshake_busy) begin
+      fail("no handshake after the switch command");
+      return;
+    end
+    repeat (phy_answer_delay + 20) @(negedge clk);
+    core_reset(20);
+    phy_switch_delay = 24;
+
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    if (cut_answered < core_fall || handshake_began < cut_answered) begin
+      fail($sformatf("handshake after reset at cycle %0d, the cut handshake answered at cycle %0d", handshake_began,
+                     cut_answered));
+    end
+    check_register(REG_STATUS, STATUS_FSP | STATUS_RELEASED, STATUS_RELEASED, "frequency set after a cut switch");
+    random_traffic(60, 40, 3, 8, 4);
+    wait_fabric(3000);
+    drain(3000);
   endtask
 
   // -------------------------------------------------------------- ring reset
@@ -975,6 +1048,17 @@ module mcs_tb;
     ring_write(REG_BIST_RESULT, 'h3FF);
     check_register(REG_BIST_RESULT, 'h3FF, 0, "BIST_RESULT after a write");
     check_register(REG_COMMAND, -1, 0, "COMMAND reads as zero");
+
+    // one partition at a time
+    for (int s = 0; s < 4; s++) begin
+      ring_write(qsched_register(s, T_RTP), 20 + s);
+    end
+    ring_write(REG_FSTATUS, 'h5A);
+    for (int s = 0; s < 4; s++) begin
+      check_register(qsched_register(s, T_RTP), 'hFFF, 20 + s, $sformatf("tRTP written to queue scheduler %0d alone", s));
+      check_register(qsched_register(s, T_RCD), 'hFFF, timing_set[1 - active_set][T_RCD],
+                     $sformatf("tRCD of queue scheduler %0d after a write to FSTATUS", s));
+    end
 
     wait_fabric(6000);
     drain(3000);
@@ -1070,6 +1154,7 @@ module mcs_tb;
 
   task automatic test_bist_fault();
     bit [31:0] value;
+    longint    started;
     string     partition;
     string     macro;
 
@@ -1092,6 +1177,12 @@ module mcs_tb;
       mcs_sram_fault_pkg::fault_macro     = macro;
       mcs_sram_fault_pkg::fault_bit       = (7 * k + 3) % 32;
       ring_write(REG_COMMAND, COMMAND_BIST_START);
+      started = cycle;
+      for (int s = 0; s < 4; s++) begin
+        check_register(qsched_register(s, QREG_QBIST), 'h3, 'h1, $sformatf("queue scheduler %0d early in BIST run %0d", s, k));
+      end
+      check_register(REG_FBIST, 'h3, 'h1, $sformatf("front end early in BIST run %0d", k));
+      note($sformatf("status of the five controllers read within %0d cycles of the start", cycle - started));
       poll_status(STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 12000, $sformatf("BIST run %0d", k));
       ring_read(REG_BIST_RESULT, value);
       if ((value & 'h3FF) != (1 << k)) begin
@@ -1106,50 +1197,187 @@ module mcs_tb;
   endtask
 
   // ----------------------------------------------------------------- refresh
+  // A sector starved by row hits is aged after more than AGE and at most 5 x ceil(AGE / 4)
+  // cycles of waiting. Its service then takes the search cycle, the lag of the held-back set,
+  // one command chosen before it, its own commands and any refresh that comes first. The wait
+  // is counted from acceptance, so the run's shortest acceptance-to-command time stands for the
+  // front end.
+  localparam int SEARCH   = 1;
+  localparam int HOLD_LAG = 5;
+  localparam int SLOT     = 2;
+
+  function automatic int aging_bound();
+    return (timing(T_AGE) == 0) ? 5 : 5 * ((timing(T_AGE) + 3) / 4);
+  endfunction
+
+  function automatic int refreshes_between(input int subchannel, input longint from, input longint to);
+    int count;
+    count = 0;
+    foreach (row_commands[subchannel][k]) begin
+      if (row_commands[subchannel][k].code == int'(CMD_REF) && row_commands[subchannel][k].moment >= from &&
+          row_commands[subchannel][k].moment <= to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_precharge(input int subchannel, input int bank, input longint from);
+    foreach (row_commands[subchannel][k]) begin
+      if (row_commands[subchannel][k].moment >= from &&
+          (row_commands[subchannel][k].code == int'(CMD_PREA) ||
+           (row_commands[subchannel][k].code == int'(CMD_PRE) && row_commands[subchannel][k].bank == bank))) begin
+        return row_commands[subchannel][k].moment;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Service counts the sector's own commands once guarded. A sector that needs PRE is served
+  // from that PRE on, else from its column command.
+  function automatic void check_starved(input int id, input int service, input bit precharge, input string what);
+    int                        request;
+    int                        refreshes;
+    longint                    bound;
+    longint                    served;
+    mcs_tb_model_pkg::sector_t sector;
+
+    request = mcs_tb_model_pkg::request_by_id[id];
+    for (int s = 0; s < 2; s++) begin
+      sector = mcs_tb_model_pkg::sectors[2 * request + s];
+      if (sector.issued < 0) begin
+        fail($sformatf("%s on sub-channel %0d never issued", what, sector.subchannel));
+        continue;
+      end
+      refreshes = refreshes_between(sector.subchannel, sector.accepted, sector.issued);
+      bound     = aging_bound() + mcs_tb_model_pkg::fastest_issue + SEARCH + HOLD_LAG + SLOT + service;
+      if (refreshes > 0) begin
+        bound += refreshes * (timing(T_RP) + timing(T_RFC)) + timing(T_RAS) + timing(T_RCD) + 2 * SLOT;
+      end
+      served = precharge ? first_precharge(sector.subchannel, sector.bank, sector.accepted) : sector.issued;
+      note($sformatf("%s on sub-channel %0d: served after %0d, issued after %0d cycles, bound %0d, %0d REF", what,
+                     sector.subchannel, served - sector.accepted, sector.issued - sector.accepted, bound, refreshes));
+      if (sector.issued - sector.accepted > bound) begin
+        fail($sformatf("%s on sub-channel %0d issued %0d cycles after acceptance, bound %0d", what, sector.subchannel,
+                       sector.issued - sector.accepted, bound));
+      end
+      if (refreshes == 0 && (served < 0 || served - sector.accepted <= timing(T_AGE))) begin
+        fail($sformatf("%s on sub-channel %0d served %0d cycles after acceptance, before it could be aged (AGE %0d)",
+                       what, sector.subchannel, served - sector.accepted, timing(T_AGE)));
+      end
+    end
+  endfunction
+
+  // Once the write has issued, the read behind it is the only eligible sector of its
+  // sub-channel, so it waits for tWTR and the command loop alone.
+  function automatic void check_follower(input int first, input int follower, input int trial);
+    mcs_tb_model_pkg::sector_t leader;
+    mcs_tb_model_pkg::sector_t next;
+    for (int s = 0; s < 2; s++) begin
+      leader = mcs_tb_model_pkg::sectors[2 * mcs_tb_model_pkg::request_by_id[first] + s];
+      next   = mcs_tb_model_pkg::sectors[2 * mcs_tb_model_pkg::request_by_id[follower] + s];
+      if (leader.issued < 0 || next.issued < 0) begin
+        fail($sformatf("write and read %0d to one sector on sub-channel %0d: not both issued", trial, next.subchannel));
+      end else if (next.issued - leader.issued > timing(T_WTR) + 3 * SLOT) begin
+        fail($sformatf("read %0d on sub-channel %0d issued %0d cycles after the write to its sector", trial,
+                       next.subchannel, next.issued - leader.issued));
+      end
+    end
+  endfunction
+
   task automatic test_refresh();
+    longint switched;
+    int     period;
+    int     row;
     int     writer;
-    longint accepted;
-    longint issued;
+    int     first;
+    int     follower;
     int     refreshes_seen [4];
-    int     bound;
 
     watchdog_limit = 30000;
     start_block(1'b0, profile_refresh);
     wait_release(3000);
     u_readreturn.set_latency(20, 60);
+
+    // metadata and open rows
     for (int group = 0; group < 4; group++) begin
       void'(read_line(make_line(0, 1, 5, 16 * group), 0));
+      void'(read_line(make_line(1, 9, 20, 16 * group), 0));
     end
     void'(read_line(make_line(0, 2, 7, 0), 0));
-    drain(1000);
+    void'(read_line(make_line(1, 11, 30, 0), 0));
+    void'(read_line(make_line(1, 9, 23, 0), 0));
+    void'(read_line(make_line(1, 9, 25, 16), 0));
+    drain(1500);
 
-    // age limit
-    for (int i = 0; i < 200; i++) begin
+    // old write held by read-to-write turnaround
+    for (int i = 0; i < 80; i++) begin
       void'(read_line(make_line(0, 1, 5, i % 60), 0));
     end
     writer = write_line(make_line(0, 2, 7, 3), 0, 0);
     void'(read_line(make_line(0, 2, 7, 3), 0));
-    for (int i = 0; i < 1400; i++) begin
+    for (int i = 0; i < 200; i++) begin
       void'(read_line(make_line(0, 1, 5, i % 60), 0));
     end
-    wait_fabric(8000);
-    drain(3000);
-    accepted = mcs_tb_model_pkg::request_accepted(writer);
-    issued   = mcs_tb_model_pkg::request_issued(writer);
-    bound    = timing(T_AGE) + 2 * QUEUE_DEPTH + 100;
-    note($sformatf("old write waited %0d cycles under the read stream", issued - accepted));
-    if (issued < 0 || issued - accepted > bound) begin
-      fail($sformatf("old write issued %0d cycles after acceptance, bound %0d", issued - accepted, bound));
+    wait_fabric(4000);
+    drain(2000);
+    check_starved(writer, timing(T_RTW), 1'b0, "old write behind reads");
+
+    // Twenty-six reads wait out tRCD behind a single read that empties the queue, so the old
+    // write enters deep in it. The two rounds start half a tick period apart, so the write meets
+    // the age ticks at two phases.
+    period = (timing(T_AGE) + 3) / 4;
+    for (int round = 0; round < 2; round++) begin
+      row = (round == 0) ? 20 : 25;
+      void'(read_line(make_line(1, 11, 30, 0), 0));
+      drain(500);
+      while (cycle % period != round * period / 2) begin
+        @(negedge clk);
+      end
+      for (int i = 0; i < 26; i++) begin
+        void'(read_line(make_line(1, 9, row, (round == 0) ? i : 16 + i % 16), 0));
+      end
+      writer = write_line(make_line(1, 9, 23, 5), 0, 0);
+      for (int i = 0; i < 300; i++) begin
+        void'(read_line(make_line(1, 9, row, (round == 0) ? (26 + i) % 32 : 16 + i % 16), 0));
+      end
+      wait_fabric(4000);
+      drain(2000);
+      check_starved(writer, timing(T_RTP) + timing(T_RP) + timing(T_RCD) + 2 * SLOT, 1'b1, "old write to another row");
+    end
+
+    // A read joins a write to its sector deep in the queue, a few cycles apart, so that it
+    // arrives while the write waits for its grant.
+    for (int trial = 0; trial < 5; trial++) begin
+      void'(read_line(make_line(1, 11, 30, 0), 0));
+      drain(500);
+      for (int i = 0; i < 25; i++) begin
+        void'(read_line(make_line(1, 9, (trial % 2 == 0) ? 20 : 25, 16 + i % 16), 0));
+      end
+      first    = write_line(make_line(1, 11, 30, 1 + trial), 0, 0);
+      follower = read_line(make_line(1, 11, 30, 1 + trial), 3 + trial);
+      drain(1000);
+      check_follower(first, follower, trial);
     end
 
     // short refresh interval
     write_timing(T_REFI, 160, 1'b0);
     write_timing(T_AGE, 512, 1'b0);
     frequency_switch(4000);
+    switched = cycle;
+    for (int s = 0; s < 4; s++) begin
+      refreshes_seen[s] = refresh_count[s];
+    end
     random_traffic(200, 40, 3, 8, 4);
     wait_fabric(6000);
     drain(3000);
 
+    // The interval that ran at the switch keeps its length, so the short one starts at the first REF after it.
+    for (int s = 0; s < 4; s++) begin
+      while (refresh_count[s] == refreshes_seen[s] && cycle - switched < 7000) begin
+        @(negedge clk);
+      end
+    end
     ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
     poll_status(STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, 3000, "test freeze");
     for (int s = 0; s < 4; s++) begin

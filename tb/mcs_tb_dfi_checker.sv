@@ -12,7 +12,11 @@ module mcs_tb_dfi_checker
   input logic [2:0]            command_type,
   input logic [BANK_W-1:0]     command_bank,
   input logic                  wrdata_valid,
-  input logic [DFI_DATA_W-1:0] wrdata
+  input logic [DFI_DATA_W-1:0] wrdata,
+  input logic                  init_start,
+  input logic                  init_complete,
+  input logic                  report_valid,
+  input logic [1:0]            report_kind
 );
 
   // ------------------------------------------------------------- bank state
@@ -35,8 +39,15 @@ module mcs_tb_dfi_checker
   bit     prea_check       = 1'b0;
   bit     refresh_counting = 1'b0;
   int     refresh_phase    = 0;
+  int     refresh_interval = 0;
   int     refresh_owed     = 0;
   bit     was_in_reset     = 1'b0;
+
+  // ------------------------------------------------------ metadata windows
+  // A metadata read is known from its report two cycles later. Its window stays open until the
+  // next column command to its bank.
+  int     read_bank [3]    = '{default: -1};
+  bit     window_open [BANKS];
 
   initial begin
     for (int b = 0; b < BANKS; b++) begin
@@ -45,6 +56,7 @@ module mcs_tb_dfi_checker
       last_precharge[b] = LONG_AGO;
       last_read[b]      = LONG_AGO;
       last_write[b]     = LONG_AGO;
+      window_open[b]    = 1'b0;
     end
   end
 
@@ -53,6 +65,7 @@ module mcs_tb_dfi_checker
       track_reset();
       count_refresh();
       check_write_data();
+      track_windows();
       if (command_valid) begin
         check_command();
       end
@@ -65,6 +78,9 @@ module mcs_tb_dfi_checker
       prea_needed                = 1'b1;
       refresh_counting           = 1'b0;
       prea_done[SUBCHANNEL]      = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        window_open[b] = 1'b0;
+      end
     end
     was_in_reset = core_in_reset;
     if (prea_check) begin
@@ -75,14 +91,25 @@ module mcs_tb_dfi_checker
     end
   endfunction
 
-  // refresh owed count
+  function automatic void track_windows();
+    read_bank[2] = read_bank[1];
+    read_bank[1] = read_bank[0];
+    read_bank[0] = (command_valid && command_type == CMD_RD) ? int'(command_bank) : -1;
+    if (report_valid && report_kind == KIND_METADATA && read_bank[2] >= 0) begin
+      window_open[read_bank[2]] = 1'b1;
+    end
+  endfunction
+
+  // Refresh owed count. An interval keeps the tREFI it started with, so a switch changes the
+  // length of the next interval.
   function automatic void count_refresh();
     if (!refresh_counting) begin
       return;
     end
     refresh_phase++;
-    if (refresh_phase >= timing(T_REFI)) begin
-      refresh_phase = 0;
+    if (refresh_phase >= refresh_interval) begin
+      refresh_phase    = 0;
+      refresh_interval = timing(T_REFI);
       refresh_owed++;
       if (refresh_owed > 8) begin
         fail($sformatf("sub-channel %0d owes %0d refreshes", SUBCHANNEL, refresh_owed));
@@ -183,8 +210,10 @@ module mcs_tb_dfi_checker
           last_write[bank] = now;
           last_write_any   = now;
           write_due.push_back(now + 4);
+          write_commands[SUBCHANNEL].push_back(now);
         end
-        last_column = now;
+        last_column       = now;
+        window_open[bank] = 1'b0;
       end
       CMD_PRE: begin
         if (bank_open[bank]) begin
@@ -200,18 +229,28 @@ module mcs_tb_dfi_checker
           end
           bank_open[b]      = 1'b0;
           last_precharge[b] = now;
+          window_open[b]    = 1'b0;
         end
         if (!core_in_reset && prea_needed) begin
           prea_needed           = 1'b0;
           prea_check            = 1'b1;
           prea_done[SUBCHANNEL] = 1'b1;
           refresh_counting      = 1'b1;
+          refresh_interval      = timing(T_REFI);
           refresh_phase         = 0;
           refresh_owed          = 0;
         end
       end
       CMD_REF: begin
+        if (init_start || !init_complete) begin
+          fail($sformatf("sub-channel %0d: REF during the DFI handshake (dfi_init_start %0d, dfi_init_complete %0d)",
+                         SUBCHANNEL, init_start, init_complete));
+        end
         for (int b = 0; b < BANKS; b++) begin
+          if (window_open[b]) begin
+            fail($sformatf("sub-channel %0d: REF between the metadata read of bank %0d and its data command",
+                           SUBCHANNEL, b));
+          end
           if (bank_open[b]) begin
             fail($sformatf("sub-channel %0d: REF with bank %0d open", SUBCHANNEL, b));
           end

@@ -62,6 +62,7 @@ package mcs_tb_model_pkg;
   int fills_taken      = 0;
   int fills_discarded  = 0;
   int kind_count [4]   = '{default: 0};
+  int fastest_issue    = 1000000;
 
   // ---------------------------------------------------------------- requests
   function automatic void touch_word(input longint word);
@@ -156,6 +157,9 @@ package mcs_tb_model_pkg;
     pending_count--;
     sectors_issued++;
     sectors[serial].issued = when;
+    if (when - sectors[serial].accepted < longint'(fastest_issue)) begin
+      fastest_issue = int'(when - sectors[serial].accepted);
+    end
     return 1'b1;
   endfunction
 

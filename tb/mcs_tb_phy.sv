@@ -133,6 +133,9 @@ module mcs_tb_phy
   function automatic void store_step(input int s);
     int bank;
     bank = int'(command_bank[s]);
+    if (command_valid[s] && command_type[s] != CMD_RD && command_type[s] != CMD_WR) begin
+      row_commands[s].push_back('{moment: cycle, code: int'(command_type[s]), bank: bank, row: int'(command_row[s])});
+    end
     if (command_valid[s]) begin
       case (command_type[s])
         CMD_ACT: open_row[s][bank] = int'(command_row[s]);
@@ -167,13 +170,16 @@ module mcs_tb_phy
   endfunction
 
   // ------------------------------------------------------- frequency handshake
-  // four-phase handshake
+  // The PHY follows dfi_init_start alone. A handshake that it has begun runs to its end even when
+  // a core reset drops dfi_init_start, so the block meets the late answer of a cut handshake.
   typedef enum int { PHY_IDLE, PHY_ANSWER, PHY_SWITCH, PHY_FINISH } phy_state_t;
 
-  phy_state_t state     = PHY_IDLE;
-  int         count     = 0;
-  bit         frequency = 1'b0;
-  bit         after_reset;
+  phy_state_t state        = PHY_IDLE;
+  int         count        = 0;
+  bit         frequency    = 1'b0;
+  bit         after_reset  = 1'b0;
+  bit         cut          = 1'b0;
+  bit         start_before = 1'b0;
 
   initial begin
     dfi_init_complete = 1'b1;
@@ -182,22 +188,29 @@ module mcs_tb_phy
   always @(negedge clk) begin
     if (!judging) begin
       dfi_init_complete <= 1'b1;
-    end else if (core_in_reset) begin
-      state             = PHY_IDLE;
-      handshake_busy    = 1'b0;
-      dfi_init_complete <= 1'b1;
     end else begin
-      if (state != PHY_IDLE && dfi_frequency != frequency) begin
+      if (core_in_reset && state != PHY_IDLE && !cut) begin
+        cut = 1'b1;
+        note("core reset cuts the DFI handshake, the PHY finishes it");
+      end
+      if (dfi_init_start && !start_before && !dfi_init_complete) begin
+        fail("dfi_init_start rose while dfi_init_complete was low");
+      end
+      start_before = dfi_init_start;
+      if (state != PHY_IDLE && !cut && dfi_frequency != frequency) begin
         fail("dfi_frequency changed during the handshake");
       end
+
       case (state)
         PHY_IDLE: begin
-          if (dfi_init_start) begin
+          if (dfi_init_start && !core_in_reset) begin
             begin_handshake();
+          end else if (dfi_init_start && reset_acted()) begin
+            fail("dfi_init_start high during core reset");
           end
         end
         PHY_ANSWER: begin
-          if (!dfi_init_start) begin
+          if (!dfi_init_start && !cut) begin
             fail("dfi_init_start fell before the PHY answered");
             state = PHY_IDLE;
           end else if (count == 0) begin
@@ -217,7 +230,7 @@ module mcs_tb_phy
           end
         end
         PHY_FINISH: begin
-          if (!dfi_init_start) begin
+          if (!dfi_init_start || cut) begin
             finish_handshake();
           end else if (count > 16) begin
             fail("dfi_init_start still high 16 cycles after dfi_init_complete rose");
@@ -231,11 +244,13 @@ module mcs_tb_phy
   end
 
   function automatic void begin_handshake();
-    frequency      = dfi_frequency;
-    after_reset    = !init_done;
-    handshake_busy = 1'b1;
-    count          = phy_answer_delay;
-    state          = PHY_ANSWER;
+    frequency       = dfi_frequency;
+    after_reset     = !init_done;
+    cut             = 1'b0;
+    handshake_busy  = 1'b1;
+    handshake_began = cycle;
+    count           = phy_answer_delay;
+    state           = PHY_ANSWER;
     note($sformatf("DFI handshake to frequency set %0d", frequency));
     if (after_reset) begin
       if (!start_sent) begin
@@ -253,10 +268,17 @@ module mcs_tb_phy
     end
   endfunction
 
+  // A cut handshake changes neither the bench's active set nor the count of finished handshakes.
   function automatic void finish_handshake();
     state          = PHY_IDLE;
     handshake_busy = 1'b0;
-    active_set     = int'(frequency);
+    if (cut) begin
+      cut_answered = cycle;
+      note("late answer of the cut handshake");
+      cut = 1'b0;
+      return;
+    end
+    active_set = int'(frequency);
     handshakes++;
     if (after_reset) begin
       init_done = 1'b1;

@@ -244,6 +244,19 @@ package mcs_tb_pkg;
   bit     handshake_busy = 1'b0;
   int     phy_answer_delay = 6;
   int     phy_switch_delay = 24;
+  longint cut_answered     = LONG_AGO;
+  longint handshake_began  = LONG_AGO;
+  longint write_commands [4][$];
   longint rd_location [longint];
+
+  // row commands by sub-channel
+  typedef struct {
+    longint moment;
+    int     code;
+    int     bank;
+    int     row;
+  } row_command_t;
+
+  row_command_t row_commands [4][$];
 
 endpackage

@@ -196,9 +196,8 @@ specification, and table 1 gives the test or run that covers it.
        on the PHY's late answer, and traffic is released at the wrong
        frequency set.
      - ``dfi_init_start`` rises only while ``dfi_init_complete`` is high.
-     - message model, and its run with the rule turned off (run r04). The
-       bench's PHY model ends a handshake at a core reset, so core_reset does
-       not reproduce the case.
+     - core_reset, which cuts a switch's handshake with a core reset, and the
+       message model with the rule turned off (run r04).
    * - M2
      - serious
      - REF closes the row between a metadata read and its data command, and
@@ -208,7 +207,8 @@ specification, and table 1 gives the test or run that covers it.
        precharge-all of a switch to its release.
      - refresh and misses, with the scoreboard's check that no bank closes in
        a metadata window, and the message model with the rule turned off
-       (run r04). No bench check covers REF during a handshake.
+       (run r04). The DFI checker fails a REF during a handshake in every
+       run.
    * - A1
      - serious
      - The first age limit served the oldest aged entry alone. Under overload

@@ -1165,11 +1165,12 @@ the review findings that each covers (the design review, table 1).
        set after
      - R3
 
-Two cases rest on the message model alone. The bench's PHY model ends its
-handshake at once when a core reset begins, so it never answers a cut
-handshake late (M1), and no checker looks for REF during a DFI handshake. The
-overload throughput of the age limit (table 9) was measured on the
-queue-scheduler core alone and is not a bench run.
+The bench's PHY model finishes a handshake that a core reset cuts, and the
+core_reset run cuts a switch's handshake and checks that the block waits for
+the late answer before its start handshake (M1). The DFI checker fails a REF
+during a handshake or inside a metadata window (M2) in every run. The overload
+throughput of the age limit (table 9) was measured on the queue-scheduler
+core alone and is not a bench run.
 
 The throughput target is 1,000 accepted 64-byte reads per 1,000 cycles,
 measured by the workload run over a steady window with no refresh and no

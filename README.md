@@ -13,9 +13,10 @@ full scan.
 **Status: not signed off.** Every level is placed at full size on its
 floorplan. The front end is routed to GDS, the queue scheduler has its clock
 tree, and no level has had a whole sign-off run yet. CI passes lock, design,
-bench, mutants, the early constraint checks of every level and the flow of
-the queue scheduler through global placement. The figures below come from the
-runs in runs/runs.rst, made on commits 91cebe0 to 0a75af4.
+bench, mutants (29 of 30 and 19 of 20 caught, run r08), the early constraint
+checks of every level and the flow of the queue scheduler through global
+placement. The figures below come from the
+runs in runs/runs.rst, made on commits 91cebe0 to ccb6938.
 
 ## Targets and results
 

@@ -85,8 +85,8 @@ specification, section 3.
      - writes all four queue schedulers at once, into both timing sets
    * - 2
      - write CTRL with START set, and EFFICIENCY set if wanted
-     - the block runs the DFI handshake for set 0 and PREA on each
-       sub-channel
+     - the block issues PREA on each sub-channel and then runs the DFI
+       handshake for set 0
    * - 3
      - read STATUS until RELEASED is 1
      - traffic is accepted

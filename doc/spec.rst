@@ -427,8 +427,9 @@ effect then completes with its write data and its report.
 After a core reset the block is frozen, and both timing sets take each
 TIMING write. Software writes the timing parameters and sets CTRL.START. The
 sequencer then waits until at least 1,024 cycles have passed since the reset
-ended and ``dfi_init_complete`` is high, runs the DFI handshake for
-frequency set 0, has each sub-channel issue PREA and releases traffic.
+ended and ``dfi_init_complete`` is high, has each sub-channel issue PREA,
+which closes any row that the reset left open (review finding C1), runs the
+DFI handshake for frequency set 0 and releases traffic.
 STATUS.RELEASED then reads 1, and from then on a TIMING write reaches only
 the inactive set. START is cleared by a core reset. Once it has been set, a
 later write of 0 neither stops nor undoes the start.

@@ -12,25 +12,28 @@ Pontedera-MCS protocol models
 The ordering, ownership and progress rules of the block are checked by two
 Murphi models in ``model/``. The message model follows requests, sectors,
 metadata misses and fills, the sequencer and the register ring as messages
-between units. The pair-loop model follows one sub-channel pair cycle by
+between units. The pair-loop model follows one sub-channel of a pair cycle by
 cycle through the nominate, grant and update loop of the architecture plan,
-section 4.2. Both are the smallest configurations in which requests meet on
-one sector, one miss-table entry, one metadata word, one bank and one command
-bus.
+section 4.2, with the age rule of the queue-scheduler core. Both are the
+smallest configurations in which requests meet on one sector, one miss-table
+entry, one metadata word, one bank and one command bus, and the pair-loop
+model runs a second time with three entries, the smallest queue in which the
+age rule matters.
 
 Each model is turned into C by Rumur, compiled with ``cc -O2 -mcx16`` and run
 on four threads. Table 1 gives the size of each run.
 
-============== ================ ============ ========== ========= ==============
-Model          File             State bits   States     Time      Progress check
-============== ================ ============ ========== ========= ==============
-Message        mcs_messages.m   142          2,429,946  18 s      stuck state
-Pair loop      mcs_pair_loop.m  186          11,713,671 104 s     bounded wait
-============== ================ ============ ========== ========= ==============
+============== ================ ======= ========== ========== ====== ==============
+Model          File             Entries State bits States     Time   Progress check
+============== ================ ======= ========== ========== ====== ==============
+Message        mcs_messages.m   2       142        2,429,946  20 s   stuck state
+Pair loop      mcs_pair_loop.m  2       196        2,818,871  33 s   bounded wait
+Pair loop      mcs_pair_loop.m  3       224        4,473,096  97 s   bounded wait
+============== ================ ======= ========== ========== ====== ==============
 
-Both runs end with no error. The times were measured on the project's build
-machine while other jobs were running, and are below the limit of 300 s that
-the Makefile enforces.
+All three runs end with no error. The times were measured on the project's
+build machine while other jobs kept all its cores busy, and are below the
+limit of 300 s that the Makefile enforces.
 
 2 Message model
 ===============
@@ -121,20 +124,38 @@ is one step that scrambles the metadata arrays.
 3.1 Contents
 ------------
 
-The model holds both sub-channels of one pair. Each has a two-entry queue
-with the fields of the plan (line, write, data-ready bit, metadata flag and
-same-sector predecessor pointer), the upper triangle of its age matrix, one
-bank with its state machine, row and row-hit bits, the sub-channel turnaround
-timers, the nominee register and the grant register. The allocator keeps the
-round-robin state, the command-bus mode and, in standard mode, the slot
-parity. Each line lies in its own row, and its metadata is read on the
-sub-channel given by row bit 0.
+The model holds one sub-channel of a pair in full. Its queue has the fields
+of the plan (bank, row, write, data-ready bit, metadata flag and same-sector
+predecessor pointer) and the age order. It has two banks with their state
+machines, open rows and row-hit bits, the sub-channel timers for turnaround
+and activate spacing, the nominee register and the grant register. Each bank
+has two rows, and each row holds one sector. Entry, bank and row numbers are
+symmetric, so a request may take any free entry.
 
-One rule is one clock edge. A request can arrive on every edge while both
-queues have a free entry, and brings one sector to each sub-channel of the
-pair. Write beats and the expiry of the age counter are events between edges.
-The mode changes only while the pair is empty. Table 4 gives the loop as the
-model runs it, for a command granted at edge G.
+The other sub-channel of the pair is reduced to its claim on the command
+slot. It may ask at any edge, and it then wins the slot unless it was granted
+at the edge before. This gives it every slot that the round-robin of
+efficiency mode or its own window in standard mode can give it, so one run
+covers both modes and the model has no mode setting.
+
+One rule is one clock edge, at which a request may arrive while the queue
+has a free entry. Write beats and the ageing of an entry are events between
+edges. Table 4 gives the sizes of the two runs. The three-entry run leaves out
+the metadata flag and the late write beats, and lets an entry age only while
+no other entry is aged or guarded, to stay within the time limit.
+
+=========================== ================= =================
+Item                        Two entries       Three entries
+=========================== ================= =================
+Queue entries               2                 3
+Banks, rows per bank        2, 2              2, 2
+Requests                    reads and writes  reads and writes
+Metadata flag               yes               no
+Write data                  after the request with the request
+Aged entries at a time      any               one
+=========================== ================= =================
+
+Table 5 gives the loop as the model runs it, for a command granted at edge G.
 
 ======== ==================================================================
 Edge     Step
@@ -148,67 +169,111 @@ G + 2    no grant to this sub-channel
 
 Every timer counts the edges until its command class is legal on the DFI
 port. A pick in cycle k is legal when its command is legal at edge k + 2, the
-first edge at which it can be granted. Table 5 gives the timing values. They
+first edge at which it can be granted. Table 6 gives the timing values. They
 are small and keep tRAS above tRCD, tWTR above tRTW and tWR above tRTP, as
-the reset values do. Every value above two makes the forwarding matter.
+the reset values do. Every value above two makes the forwarding matter, and
+tRAS is long enough for rule 17.
 
 ====== ===== ====== ===== ====== ===== ====== ===== ====== =====
-tRCD   3     tRP    3     tRAS   4     tRTW   3     tWTR   4
-tRTP   2     tWR    3     tCCD   2
+tRCD   3     tRP    3     tRAS   6     tRRD   3     tCCD   2
+tRTW   3     tWTR   4     tRTP   2     tWR    3
 ====== ===== ====== ===== ====== ===== ====== ===== ====== =====
 
-3.2 Checks
+3.2 Age rule
+------------
+
+An entry may age at any time, in arrival order, which covers every value of
+AGE. It stays aged until its data command is granted. The search then runs
+as in the queue-scheduler core. An aged entry is registered at the next edge,
+and while no entry is guarded the cycle after that finds the oldest aged
+entry, leaving out one whose data command is in the nominee register. The
+following cycle is the search pick, in which no new command is nominated,
+and the entry is marked guarded at its end. The mark falls at the update
+edge of its data command, and the held-back set stays for one cycle more.
+
+In each cycle the model forms the held-back set from the guarded entry's next
+command, as the pick of that cycle sees it, and the pick reads the set formed
+four cycles earlier. This is the delay of the guard, entry and candidate
+registers of the core. A command that the guarded entry's new state holds
+back can therefore still be nominated in the four pick cycles after that
+state changes. The commands held back are those of the specification,
+section 4.3, and an eligible ACT or PRE of the guarded entry goes ahead of
+every row hit.
+
+The age rule matters from three entries on. With two, the other entry's
+successor arrives too late after each grant to be nominated ahead of the
+guarded entry, so a stream of other commands cannot hold the guarded entry
+back even without the rule. With three, two other entries can alternate and
+keep a command ready every two edges.
+
+3.3 Checks
 ----------
 
-A checker on the DFI port of each sub-channel keeps the bank and the edges
-since each command, independently of the scheduler. Table 6 lists what the
-model checks.
+A checker on the DFI port keeps the banks and the edges since each command,
+independently of the scheduler. Table 7 lists what the model checks.
 
 ============= ================================================================
 Kind          Check
 ============= ================================================================
-bank          ACT only to a closed bank after tRP, PRE only to an open bank after tRAS, tRTP and tWR
+bank          ACT only to a closed bank after tRP and tRRD, PRE only to an open bank after tRAS, tRTP and tWR
 bank          a column command only to the open row, after tRCD
-turnaround    tCCD, tRTW and tWTR between column commands of a sub-channel
+turnaround    tCCD, tRTW and tWTR between column commands of the sub-channel
 order         no data command while an older entry of the same sector waits
-order         no PRE between a metadata read and its data command
-loop          no sub-channel is granted on two consecutive edges
+order         no other command between a metadata read and its data command
+loop          the sub-channel is not granted on two consecutive edges
 tables        every row-hit bit equals the compare of its entry with its bank
-tables        a nominee always has its entry
-deadlock      an aged oldest entry issues within five grants of its sub-channel
-deadlock      an aged sub-channel waits at most four edges without a grant
+tables        a nominee always has its entry, and the guarded entry is valid and aged
+deadlock      from the guard mark, once its data is in, at most 11 grants up to and including the guarded entry's data command
+deadlock      while the guarded entry has its data in, no two grants more than five edges apart
 ============= ================================================================
 
-Deadlock and starvation are checked as a bound. The age counter may expire
-on any edge, which covers every value of AGE. From then on the sub-channel
-grants at most five commands up to and including the aged entry's data
-command (the nominee already registered, PRE, ACT, the metadata read and the
-data command), and no two grants lie more than five edges apart. Both bounds
-are tight, because either check fails with four in place of five. One
-sub-channel is aged at a time, and the model is symmetric in the two
-sub-channels.
+Deadlock and starvation are checked as these two bounds. Any waiting entry
+may age and so become the guarded one, and an entry that can never issue
+breaks one of them. Both bounds are tight in both runs. The largest counts
+reached are 11 grants and four edges without a grant, so either check fails
+with one less.
 
-3.3 Left out
+The grant bound counts every command of the sub-channel, so it grows with the
+guarded entry's waits for tRP and tRCD, which other entries fill with
+commands that do not delay it. In the longest case of the two-entry run the
+data of a guarded flagged write arrives just after an ACT was nominated for a
+flagged read to another row of its bank. The sub-channel then grants that
+ACT and the read's metadata read and read, the write's PRE, a metadata read
+and read of another entry during tRP, the write's ACT, a second such pair
+during tRCD, and the write's metadata read and WR.
+
+3.4 Left out
 ------------
 
-The model has one bank per sub-channel, so tRRD and the four-activate window
-are not checked. Refresh, the write-data port with its holding register, the
-completion report and the frequency-set switch are left out. More than one
-write beat may arrive per cycle, which only widens the behaviours checked.
-The arrival order check reads the model's own age matrix.
+The model holds one sub-channel in full and the other only as its claim on
+the slot. Each sector has a row of its own, so two sectors of one row are not
+told apart. The core's pick works on eligibility that its entry and
+candidate stages registered up to two cycles earlier, with the nominee
+masked. The model's pick sees the state of its own cycle with the nominee
+forwarded, as in the plan's loop, and only the held-back set is delayed.
+
+Refresh, the precharge-all of the sequencer, the four-activate window, the
+write-data port with its holding register, the completion report and the
+frequency-set switch are left out. In the two-entry run more than one write
+beat may arrive per cycle, which only widens the behaviours checked. The
+three-entry run does not reach the search that skips a nominated data
+command, nor a guarded entry that waits for its write data, which the
+two-entry run covers. The arrival order check reads the model's own age
+matrix.
 
 4 Rules settled by the models
 =============================
 
 The models rely on the rules below, and the RTL must follow them. Rules 1 to
-8 are internal to the queue scheduler and the allocator. Rules 9 to 16 are
+8 are internal to the queue scheduler and the allocator. Rules 9 to 17 are
 seen at the ports or registers.
 
 1. A pick in cycle k selects only commands that are legal at edge k + 2. The
    queue scheduler's timers are loaded on the edge after the DFI command, with
    the rule's value less one.
 2. The pick of the cycle after a grant sees the granted nominee's effects on
-   the bank state, the row, the row-hit bits and the sub-channel timers.
+   the bank state, the row, the row-hit bits and the sub-channel timers, and
+   a granted data command counts as issued for the predecessor pointers.
 3. The same-sector predecessor pointer is taken from the table before the
    edge, so it may name an entry that leaves on that edge. A predecessor counts
    as issued when its entry is empty or holds a younger request.
@@ -217,8 +282,14 @@ seen at the ports or registers.
 5. After its metadata read is granted, an entry stays nominated. The
    nomination is valid only once the data command meets the bank and
    sub-channel timers, and the sub-channel issues nothing else in between.
-6. While the oldest entry is aged, the pick considers that entry alone. A
-   nomination already registered is granted first.
+6. When an entry is aged and none is guarded, the sub-channel spends one pick
+   cycle marking the oldest aged entry guarded, leaving out an entry whose
+   data command is in the nominee register. While the guarded entry has its
+   data in, the other entries' commands that would delay its next command are
+   not nominated, and its own eligible ACT or PRE goes ahead of every row hit.
+   The held-back set may follow the guarded entry's state four pick cycles
+   late, and a nomination already registered is granted first. Holding back
+   the other entries' ACT shortens the wait but is not needed for the bound.
 7. When both sub-channels of a pair nominate in efficiency mode, the allocator
    grants the one it did not grant last. It never grants a sub-channel on two
    consecutive edges.
@@ -245,14 +316,21 @@ seen at the ports or registers.
     both beats.
 16. BIST_MODE changes only in a drained test freeze with no BIST run busy, and
     the metadata valid bits are cleared at the end of every run.
+17. tRAS is programmed to at least six cycles. With less, a PRE for another
+    row of the guarded entry's bank becomes legal while the held-back set
+    still follows the state before the entry's ACT, so it can close the row
+    again before the entry's column command, over and over.
 
 5 Counterexamples
 =================
 
 Each rule is checked by switching it off and running the model again, which
-must end in an error. Table 7 gives the check that fails first, a summary of
-the shortest trace, and the bench run that covers the case. Every run stops
-within 3 s.
+must end in an error. Table 8 gives the check that fails first, a summary of
+the shortest trace, and the bench run that covers the case. The age rule is
+switched off in the three-entry run, the other pair-loop rules in the
+two-entry run. The runs of the message model and of the two-entry pair loop
+stop within 30 s. Those of the three-entry pair loop take up to two minutes,
+because a starvation trace lies deep in the state space.
 
 =================================== ======================================= ============================================================== ==========
 Rule switched off                   Check that fails                        Trace                                                          Bench run
@@ -279,10 +357,10 @@ message, handshake waits (9)        released at another frequency set       a co
 message, BIST clears cache (16)     cache holds another line's metadata     a line is cached, a BIST run scrambles the arrays, and the     bist
                                                                             valid bit stays
 message, BIST mode guard (16)       BIST mode outside a test freeze         software sets BIST_MODE while the block waits for CTRL.START   bist
-pair, predecessor younger (3)       aged entry waits without a grant        read R2 arrives on the edge at which write W1 to its sector    mixed
-                                                                            leaves, so it points at W1's entry, read R3 to another sector
-                                                                            reuses that entry, and the aged R2 waits for R3, which the age
-                                                                            rule holds back
+pair, predecessor younger (3)       guarded entry waits without a grant     a flagged write W1 keeps its entry for its data command while  mixed
+                                                                            read R2 to its sector arrives and points at it, W1 leaves,
+                                                                            read R3 to the sector takes the freed entry, and the guarded
+                                                                            R2 and R3 wait for each other
 pair, forwarding (2)                ACT to an open bank                     an ACT is granted, the next pick does not see it and nominates mixed
                                                                             a second ACT for the other row, which is granted two edges
                                                                             later
@@ -291,27 +369,57 @@ pair, metadata waits for timers (5) WR before tRTW                          a fl
                                                                             valid, and its WR is granted two edges after the read
 pair, enqueue sees next state (4)   row-hit bit differs from the bank       a read to the row being opened arrives on the ACT's update     mixed
                                                                             edge and keeps a row-hit bit of 0
-pair, age rule (6)                  aged entry overtaken                    the oldest write is aged while a younger flagged read to the   mixed
-                                                                            other row is nominated, and the read's metadata and data reads
-                                                                            still go first
+age rule, every hold (6)            guarded entry overtaken                 the stream of reads of the next row holds back a guarded write refresh
+age rule, other direction (6)       guarded entry overtaken                 a guarded write to an open row waits while reads to one sector refresh
+                                                                            of the other bank issue every two edges and restart tRTW
+age rule, PRE of its bank (6)       guarded entry overtaken                 after the guarded read's ACT a write to the other bank delays  none
+                                                                            its read by tWTR, and a PRE for the other row of its bank
+                                                                            closes the row first, over and over
+age rule, columns to its bank (6)   guarded entry overtaken                 a guarded read needs PRE while writes to the open row of its   refresh
+                                                                            bank issue every two edges and restart tWR, so the PRE never
+                                                                            becomes legal
+age rule, own row command first (6) guarded entry overtaken                 a guarded read needs ACT while writes to an open row of the    refresh
+                                                                            other bank issue every two edges, and each row hit goes ahead
+tRAS above the lag (17)             guarded entry overtaken                 with tRAS of five, after the guarded read's ACT a write to the none
+                                                                            other bank delays its read by tWTR, and a PRE for the other
+                                                                            row of its bank, nominated from the held-back set of before
+                                                                            the ACT, closes the row first, over and over
 =================================== ======================================= ============================================================== ==========
 
-With rule 4 off and the row-hit check removed, the pair-loop model finds no
-command that breaks a bank or turnaround rule, and the bounds of section 3.2
+For every part of the age rule a trace was found that contains a loop, a
+state that comes back with the guarded entry still waiting, so the wait has
+no bound. Rumur's threads can return a different shortest trace on each run,
+and some of them reach the bound before they close a loop.
+
+Holding back the other entries' ACT is not switched off in the Makefile,
+because neither run then fails. The guarded entry's ACT already goes ahead
+of the other row commands once it is eligible, so their ACT only fills its
+wait for tRP. In the two-entry run, only the rule that puts the guarded
+entry's row command first fails when switched off, by one grant over the
+bound, and the other parts of the age rule end with no error, for the reason
+given in section 3.2.
+
+With rule 4 off and the row-hit check removed, neither pair-loop run finds a
+command that breaks a bank or turnaround rule, and the bounds of section 3.3
 still hold. A stale bit costs at most a PRE and an ACT of a row that was
 already open, so rule 4 keeps the tables exact rather than the protocol safe.
+
+The bench's refresh run covers the old write behind reads and the old write
+to another row of an open bank. No bench run yet covers a PRE of the guarded
+entry's bank, and none runs with tRAS below six cycles.
 
 6 Running the models
 ====================
 
-``make -C model`` runs both models and then every counterexample. Table 8
-lists the targets and settings.
+``make -C model`` runs both models, the pair loop with two and with three
+entries, and then every counterexample. Table 9 lists the targets and
+settings.
 
 ==================== ==========================================================
 Target or setting    Effect
 ==================== ==========================================================
 all                  check and counterexamples
-check                both models must end with no error
+check                every run must end with no error
 counterexamples      each rule switched off must end in an error
 clean                removes the build folder
 THREADS              verifier threads, 4
@@ -321,5 +429,5 @@ BUILD                build folder, ../build/model
 
 A run that passes its limit fails. A model is checked again only when its
 file changes, and ``make -C model clean all`` repeats every run. The last full
-run of ``make -C model`` took 3 min 36 s, compilation included. Rumur is the
+run of ``make -C model`` took 12 min 45 s, compilation included. Rumur is the
 Debian package ``rumur``.

@@ -9,7 +9,7 @@ THREADS ?= 4
 LIMIT   ?= 300
 BUILD   ?= ../build/model
 
-MODELS  := mcs_messages mcs_pair_loop
+MODELS  := mcs_messages mcs_pair_loop mcs_pair_loop_three
 
 # --------------------------------------------------------- design rules
 # Each counterexample run switches one rule off and must end in an error.
@@ -18,7 +18,13 @@ mcs_messages_RULES  := STALE_RING_ERROR FILL_DISCARD START_BIT \
                        BIST_CLEARS_CACHE BIST_MODE_GUARD METADATA_LOCK \
                        PREDECESSOR_YOUNGER
 mcs_pair_loop_RULES := PREDECESSOR_YOUNGER FORWARD_NOMINEE SKIP_AFTER_GRANT \
-                       METADATA_WAITS_TIMERS ENQUEUE_SEES_NEXT_STATE AGE_RULE
+                       METADATA_WAITS_TIMERS ENQUEUE_SEES_NEXT_STATE
+
+# The age rule needs a third entry before a stream of other commands can
+# hold the guarded entry back. HOLD_ACTIVATE is left out, because the bound
+# holds without it.
+mcs_pair_loop_three_RULES := HOLD_BACK HOLD_DIRECTION HOLD_PRECHARGE \
+                             HOLD_BANK_COLUMNS GUARD_ROW_FIRST RAS_COVERS_LAG
 
 COUNTEREXAMPLES := $(foreach m,$(MODELS),$(addprefix $(BUILD)/$(m)_no_,$($(m)_RULES)))
 
@@ -39,6 +45,14 @@ $(BUILD):
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+# the pair loop again, with three queue entries
+$(BUILD)/mcs_pair_loop_three.m: mcs_pair_loop.m | $(BUILD)
+	sed "s/^\(  QUEUE_DEPTH *: *\)2;/\13;/" $< > $@
+	grep -q "^  QUEUE_DEPTH *: *3;" $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -80,6 +94,9 @@ $(BUILD)/mcs_messages_no_%.fail: mcs_messages.m | $(BUILD)
 	$(counterexample)
 
 $(BUILD)/mcs_pair_loop_no_%.fail: mcs_pair_loop.m | $(BUILD)
+	$(counterexample)
+
+$(BUILD)/mcs_pair_loop_three_no_%.fail: $(BUILD)/mcs_pair_loop_three.m
 	$(counterexample)
 
 clean:

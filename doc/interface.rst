@@ -317,7 +317,7 @@ k   Name    Reset Rule
 === ======= ===== =================================================================
 0   tRCD    16    ACT to RD or WR, same bank
 1   tRP     16    PRE or PREA to ACT, same bank
-2   tRAS    38    ACT to PRE, same bank
+2   tRAS    38    ACT to PRE, same bank, at least 6
 3   tRRD    7     ACT to ACT, any two banks of the sub-channel
 4   tFAW    18    window holding at most four ACT of the sub-channel
 5   tCCD    2     column command to column command, sub-channel

@@ -27,8 +27,8 @@ on four threads. Table 1 gives the size of each run.
 Model          File             Entries State bits States     Time   Progress check
 ============== ================ ======= ========== ========== ====== ==============
 Message        mcs_messages.m   2       142        2,429,946  20 s   stuck state
-Pair loop      mcs_pair_loop.m  2       196        2,818,871  33 s   bounded wait
-Pair loop      mcs_pair_loop.m  3       224        4,473,096  97 s   bounded wait
+Pair loop      mcs_pair_loop.m  2       196        2,818,871  34 s   bounded wait
+Pair loop      mcs_pair_loop.m  3       224        4,473,096  103 s  bounded wait
 ============== ================ ======= ========== ========== ====== ==============
 
 All three runs end with no error. The times were measured on the project's
@@ -429,5 +429,5 @@ BUILD                build folder, ../build/model
 
 A run that passes its limit fails. A model is checked again only when its
 file changes, and ``make -C model clean all`` repeats every run. The last full
-run of ``make -C model`` took 12 min 45 s, compilation included. Rumur is the
+run of ``make -C model`` took 12 min 6 s, compilation included. Rumur is the
 Debian package ``rumur``.

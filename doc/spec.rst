@@ -1081,19 +1081,19 @@ bypasses of section 2. Both check ownership, data, order and deadlock.
 ``make model`` runs them with rumur outside CI. A model that runs longer than
 five minutes is cut down, and what it leaves out is recorded with its results.
 
-Both models end with no error, the message model after 2,429,946 states in
-18 s and the pair-loop model after 11,713,671 states in 104 s (run r04).
-Fifteen runs, each with one rule turned off, end in the expected error. The
-protocol-model description, section 5, assigns a bench run to each of these
-counterexamples, and section 10.2 notes the one that its run does not
-reproduce. The rules that the models
-settled are part of this specification. They cover the pick and its
-forwarding (section 2.4), the metadata window (section 2.5), the start of a
-handshake (section 4.1), REF outside metadata windows and handshakes
-(section 4.2), a drain that does not wait for fills (section 4.4) and the
-ring answers across resets (section 4.6). The pair-loop model still holds
-the first form of the age limit, so the guarded-entry rule of section 4.3 is
-not yet model-checked.
+Both models end with no error: the message model after 2,429,946 states in
+20 s, the pair-loop model after 2,818,871 states in 34 s with two entries and
+after 4,473,096 states in 103 s with three. Twenty runs, each with one rule
+turned off, end in the expected error. The protocol-model description,
+section 5, assigns a bench run to each of these counterexamples. The rules
+that the models settled are part of this specification. They cover the pick
+and its forwarding (section 2.4), the metadata window (section 2.5), the start
+of a handshake (section 4.1), REF outside metadata windows and handshakes
+(section 4.2), the guarded-entry age rule (section 4.3), a drain that does not
+wait for fills (section 4.4) and the ring answers across resets (section
+4.6). The three-entry run showed that the guarded entry can starve when tRAS
+is below six cycles, so tRAS must be programmed to six or more. No bench run
+yet covers that case or the hold on PRE of the guarded entry's bank.
 
 10.2 Bench runs
 ---------------

@@ -64,13 +64,13 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "mcs_qsched"
 lef  = "build/mcs_qsched/views/mcs_qsched.lef"
 gds  = "build/mcs_qsched/results/asap7/mcs_qsched/base/6_final.gds"
-lib  = { slow = "build/mcs_qsched/views/mcs_qsched_slow.lib", fast = "build/mcs_qsched/views/mcs_qsched_fast.lib" }
+lib  = { slow = "build/mcs_qsched/views/mcs_qsched_slow.lib", fast = "build/mcs_qsched/views/mcs_qsched_fast.lib", typical = "build/mcs_qsched/views/mcs_qsched_typical.lib" }
 
 [[macro]]
 name = "mcs_frontend"
 lef  = "build/mcs_frontend/views/mcs_frontend.lef"
 gds  = "build/mcs_frontend/results/asap7/mcs_frontend/base/6_final.gds"
-lib  = { slow = "build/mcs_frontend/views/mcs_frontend_slow.lib", fast = "build/mcs_frontend/views/mcs_frontend_fast.lib" }
+lib  = { slow = "build/mcs_frontend/views/mcs_frontend_slow.lib", fast = "build/mcs_frontend/views/mcs_frontend_fast.lib", typical = "build/mcs_frontend/views/mcs_frontend_typical.lib" }
 
 # ============================================================================
 # Scan

@@ -232,9 +232,11 @@ specification, and table 1 gives the test or run that covers it.
      - Refreshes owed past eight during a long handshake are dropped, and a
        core reset loses the owed count, so a slow PHY or a late START can
        exceed the DRAM's refresh interval.
-     - None in the RTL yet. The integration notes bound the handshake and the
-       time to START. Listed as open.
-     - none yet.
+     - A lost refresh sets QSTATUS.REFRESH_DROPPED in its sub-channel, sticky
+       until software writes 1 to clear it (specification, section 4.2). The
+       integration notes still bound the handshake and the time to START,
+       since a core reset clears the owed count.
+     - refresh_drop run.
    * - C3
      - minor
      - The guarded-entry rule had no checked wait bound, and the pair-loop

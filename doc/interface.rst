@@ -302,9 +302,13 @@ Register    Name           Access Description
 =========== ============== ====== ==================================================
 0x00-0x0C   TIMING[k]      RW     timing parameter k of the inactive set, in clk cycles, bits 11:0
 0x10-0x1C   ACTIVE[k]      R      timing parameter k of the active set
-0x20        QSTATUS        R      bits 6:0 occupied entries, bit 7 all banks closed
+0x20        QSTATUS        R/W1C  bits 6:0 occupied entries, bit 7 all banks closed, bit 8 REFRESH_DROPPED
 0x21        QBIST          R      bit 0 busy, bit 1 done, bit 2 64x64 failed, bit 3 64x256 failed
 =========== ============== ====== ==================================================
+
+QSTATUS.REFRESH_DROPPED is set when a refresh falls due with 8 already owed
+and is lost (specification, section 4.2). It is sticky, and a write of 1 to
+bit 8 clears it. The other QSTATUS bits ignore writes.
 
 A write to TIMING[k] reaches only the inactive set. From a core reset until
 CTRL.START is set, it reaches both sets. A read returns the inactive set.

@@ -471,6 +471,15 @@ a switch until its release, which keeps REF out of the DFI handshake. The
 refreshes owed meanwhile go out once traffic is released. The message model
 found the metadata-window case (design review, M2).
 
+An expiry that finds 8 refreshes owed, with no REF granted in the same cycle,
+is lost, because the DRAM allows no more than 8 postponed refreshes. A long
+stall can cause this, for example a switch whose handshake the PHY holds for
+more than 8 tREFI. The queue scheduler then sets QSTATUS.REFRESH_DROPPED, a
+sticky bit that a write of 1 clears, so software learns that the sub-channel
+missed a refresh and can treat its contents as suspect (design review, C2).
+A drop in the cycle of the clearing write leaves the bit set. An expiry in the
+cycle of a REF grant is counted, so the backlog stays at 8.
+
 4.3 Age limit
 -------------
 

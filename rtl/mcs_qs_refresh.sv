@@ -7,7 +7,8 @@ module mcs_qs_refresh (
   input  logic        dram_ready,
   input  logic [11:0] t_refi,
   input  logic        refresh_granted,
-  output logic        refresh_mode
+  output logic        refresh_mode,
+  output logic        refresh_dropped
 );
 
   // the DRAM allows eight postponed refreshes
@@ -41,9 +42,15 @@ module mcs_qs_refresh (
   // ==========================================================================
   // Owed refreshes
   // ==========================================================================
+  // An expiry that finds the backlog full and no REF granted in the same
+  // cycle is lost. It is flagged so that software sees the missed refresh.
+  logic lost;
+
+  assign lost = due && !refresh_granted && (owed == BACKLOG);
+
   always_comb begin
     owed_next = owed;
-    if (due && owed != BACKLOG) begin
+    if (due && !lost) begin
       owed_next = owed_next + 4'd1;
     end
     if (refresh_granted) begin
@@ -53,11 +60,13 @@ module mcs_qs_refresh (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed         <= 4'd0;
-      refresh_mode <= 1'b0;
+      owed            <= 4'd0;
+      refresh_mode    <= 1'b0;
+      refresh_dropped <= 1'b0;
     end else begin
-      owed         <= owed_next;
-      refresh_mode <= dram_ready & (owed_next != 4'd0);
+      owed            <= owed_next;
+      refresh_mode    <= dram_ready & (owed_next != 4'd0);
+      refresh_dropped <= lost;
     end
   end
 

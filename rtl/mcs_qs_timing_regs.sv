@@ -24,6 +24,7 @@ module mcs_qs_timing_regs
   // status
   input  logic [6:0]            occupancy,
   input  logic                  banks_closed,
+  input  logic                  refresh_dropped,
   input  logic                  bist_busy,
   input  logic                  bist_done,
   input  logic [1:0]            bist_fail
@@ -67,7 +68,7 @@ module mcs_qs_timing_regs
   assign is_qstatus  = reg_addr == ADDR_QSTATUS;
   assign is_qbist    = reg_addr == ADDR_QBIST;
 
-  // read-only registers ignore writes without an error
+  // read-only fields ignore writes without an error
   assign reg_error = (reg_read || reg_write) && !(is_timing || is_active || is_qstatus || is_qbist);
 
   // ------------------------------------------------------------ set swap
@@ -149,6 +150,20 @@ module mcs_qs_timing_regs
     end
   end
 
+  // ------------------------------------------------------------ refresh status
+  // Sticky, write 1 to clear. A drop in the cycle of the clearing write wins.
+  logic refresh_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh_lost <= 1'b0;
+    end else if (refresh_dropped) begin
+      refresh_lost <= 1'b1;
+    end else if (reg_write && is_qstatus && reg_wdata[8]) begin
+      refresh_lost <= 1'b0;
+    end
+  end
+
   // ------------------------------------------------------------ read data
   logic [11:0] inactive_field;
   logic [11:0] active_field;
@@ -171,7 +186,7 @@ module mcs_qs_timing_regs
     end else if (is_active) begin
       reg_rdata[11:0] = active_field;
     end else if (is_qstatus) begin
-      reg_rdata[7:0] = {banks_closed, occupancy};
+      reg_rdata[8:0] = {refresh_lost, banks_closed, occupancy};
     end else if (is_qbist) begin
       reg_rdata[3:0] = {bist_fail, bist_done, bist_busy};
     end

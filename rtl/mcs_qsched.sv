@@ -139,6 +139,7 @@ module mcs_qsched
   logic                    release_valid;
   logic                    core_queue_empty;
   logic                    core_banks_closed;
+  logic                    refresh_dropped;
   logic [6:0]              occupancy;
 
   mcs_qsched_sched u_sched (
@@ -169,7 +170,8 @@ module mcs_qsched
     .close_all      (close_all_q),
     .queue_empty    (core_queue_empty),
     .banks_closed   (core_banks_closed),
-    .occupancy      (occupancy)
+    .occupancy      (occupancy),
+    .refresh_dropped (refresh_dropped)
   );
 
   // ------------------------------------------------------------ BIST controller
@@ -457,6 +459,7 @@ module mcs_qsched
     .timing       (timing),
     .occupancy    (occupancy),
     .banks_closed (banks_closed),
+    .refresh_dropped (refresh_dropped),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail)

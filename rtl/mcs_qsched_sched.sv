@@ -43,7 +43,8 @@ module mcs_qsched_sched
   input  logic                   close_all,
   output logic                   queue_empty,
   output logic                   banks_closed,
-  output logic [6:0]             occupancy
+  output logic [6:0]             occupancy,
+  output logic                   refresh_dropped
 );
 
   localparam int DEPTH    = QUEUE_DEPTH;
@@ -581,7 +582,8 @@ module mcs_qsched_sched
     .dram_ready      (dram_ready),
     .t_refi          (t_refi),
     .refresh_granted (grant & nom_is_ref),
-    .refresh_mode    (refresh_mode)
+    .refresh_mode    (refresh_mode),
+    .refresh_dropped (refresh_dropped)
   );
 
   // ==========================================================================

@@ -85,9 +85,16 @@ export HOLD_SLACK_MARGIN      = 10
 # 72 ps at the typical corner, over the 60 ps limit. The tree builder's
 # dummy loads are left out: each took a full leaf past the fanout limit.
 # CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+#
+# Clock gates are sinks of the tree's macro net, whose default clusters
+# reach 94 um across. Their feeds were then cut into 25 um pieces after the
+# tree was balanced, which set port registers up to 66 ps from the mean
+# arrival in the queue scheduler (run 11). Clusters of four gates within
+# 25 um need no cutting, and the balanced tree is left as built.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx12_ASAP7_75t_L \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 25 \
                   -dont_use_dummy_load
 
 # ============================================================================

@@ -12,13 +12,6 @@ proc driver_of {net} {
   return NULL
 }
 
-# ---------------------------------------------------------------- clock wires
-# The registers of one clock gate can lie 35 um from their leaf buffer,
-# which left a routed clock-pin slew of 65 ps at the typical corner, over
-# the 60 ps limit. Clock wires are cut to 25 um with buffers of the tree's
-# own kind.
-repair_clock_nets -max_wire_length 25
-
 # ---------------------------------------------------------------- leaf buffers
 # A leaf buffer drives register clock pins, and its own tree goes back to
 # the clk port through buffers alone. Leaves behind clock gates are left

@@ -22,6 +22,10 @@ FLAT_TOP    ?= mcs_top
 FLAT_SDC    ?= constraints/mcs_top/mcs_top.sdc
 FLAT_BLOCKS ?= mcs_frontend $(FLAT_FRONTEND_RUN) mcs_qsched $(FLAT_QSCHED_RUN)
 
+# top: the top's port delays count from the register that its own sign-off
+# chose. all lets every level's registers into the choice, which must fail.
+FLAT_PORT_REFERENCE ?= top
+
 # ============================================================================
 # Liberty
 # ============================================================================
@@ -90,6 +94,7 @@ $(addprefix flat-,$(FLAT_RUNS)): flat-%: $(FLAT_LIBERTY_SS) $(FLAT_LIBERTY_FF)
 	    FLAT_LIBERTY='$(FLAT_LIBERTY_$(word 2,$(subst _, ,$*)))' \
 	    FLAT_REPORTS=$(FLAT_REPORTS) FLAT_TOP=$(FLAT_TOP) FLAT_SDC=$(FLAT_SDC) \
 	    FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_BLOCKS='$(FLAT_BLOCKS)' FLAT_CLOCK_REPORT=1 \
+	    FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_REPORTS)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -h '^FLAT' $(FLAT_REPORTS)/$*.log > $(FLAT_REPORTS)/$*.result \
@@ -97,10 +102,14 @@ $(addprefix flat-,$(FLAT_RUNS)): flat-%: $(FLAT_LIBERTY_SS) $(FLAT_LIBERTY_FF)
 	  cat $(FLAT_REPORTS)/$*.result; \
 	  test $$status -eq 0 && grep -q '^FLAT \(DEVELOPMENT \)\?PASS' $(FLAT_REPORTS)/$*.result
 
-# A setup uncertainty of 600 ps must fail the functional mode at SS.
+# A setup uncertainty of 600 ps must fail the functional mode at SS, and a
+# port reference chosen among every level's registers must fail at FF.
 .PHONY: flat-bad
 
 flat-bad:
 	! $(MAKE) --no-print-directory -f $(FLAT_MK) FLAT_EXTRA_SDC=tests/cases/flat_tight_clock.sdc \
 	  FLAT_REPORTS=$(FLAT_REPORTS)/bad flat-func_SS
 	grep "^FLAT FAIL func SS" $(FLAT_REPORTS)/bad/func_SS.result
+	! $(MAKE) --no-print-directory -f $(FLAT_MK) FLAT_PORT_REFERENCE=all \
+	  FLAT_REPORTS=$(FLAT_REPORTS)/bad flat-func_FF
+	grep "^FLAT FAIL func FF.*clk port reference .*the top's own sign-off used" $(FLAT_REPORTS)/bad/func_FF.result

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.mk : scan shift simulation of the final netlists
+# scan.mk : scan shift and off-chain listing of the final netlists
 # ============================================================================
 SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -28,10 +28,23 @@ $(SCAN_CELLS):
 # ============================================================================
 .PHONY: scan scan-qsched scan-frontend scan-top scan-bad
 
+SCAN_REASONS ?= flow/scan_exempt.txt
 SCAN_RUN = python3 scripts/scan_shift.py --simulator $(SCAN_SIM) --jobs 3 \
-             --testbench tests/scan/scan_tb.sv --library $(SCAN_CELLS) $(SRAM_MODELS)
+             --testbench tests/scan/scan_tb.sv --library $(SCAN_CELLS) $(SRAM_MODELS) \
+             --reasons $(SCAN_REASONS)
 
-scan: scan-qsched scan-frontend scan-top
+# Every level runs even after a failure, and any failure fails. Each level's
+# off_chain.rpt lists the cells on no chain with their reasons.
+SCAN_LEVELS = qsched frontend top
+
+scan:
+	status=0; \
+	for level in $(SCAN_LEVELS); do \
+	  $(MAKE) --no-print-directory scan-$$level || status=1; \
+	done; \
+	cat $(foreach level,$(SCAN_LEVELS),$(SCAN_OUT)/mcs_$(level)/off_chain.rpt) > $(SCAN_OUT)/off_chain.rpt || status=1; \
+	grep -h "^SCAN LIST\|^SCAN \(PASS\|FAIL\) mcs_[a-z]*:" $(foreach level,$(SCAN_LEVELS),$(SCAN_OUT)/mcs_$(level).log); \
+	exit $$status
 
 scan-qsched: $(SCAN_CELLS)
 	set -o pipefail; $(SCAN_RUN) --level mcs_qsched --netlists $(SCAN_QSCHED_NETLIST) \
@@ -47,7 +60,8 @@ scan-top: $(SCAN_CELLS)
 	  --netlists $(SCAN_TOP_NETLIST) $(SCAN_QSCHED_NETLIST) $(SCAN_FRONTEND_NETLIST) \
 	  --out $(SCAN_OUT)/mcs_top | tee $(SCAN_OUT)/mcs_top.log
 
-# A front-end netlist with two scan inputs swapped must fail.
+# A front-end netlist with two scan inputs swapped must fail, and so must one
+# with a flop taken off its chain that still shifts cleanly.
 scan-bad: $(SCAN_CELLS)
 	mkdir -p $(SCAN_OUT)/bad
 	python3 tests/cases/scan_swapped_si.py $(SCAN_FRONTEND_NETLIST) $(SCAN_OUT)/bad/mcs_frontend.v
@@ -55,3 +69,9 @@ scan-bad: $(SCAN_CELLS)
 	  --out $(SCAN_OUT)/bad > $(SCAN_OUT)/bad.log 2>&1
 	grep "^simulated" $(SCAN_OUT)/bad.log
 	grep "SCAN FAIL mcs_frontend chain" $(SCAN_OUT)/bad.log
+	mkdir -p $(SCAN_OUT)/bad-unstitched
+	python3 tests/cases/scan_unstitched_flop.py $(SCAN_FRONTEND_NETLIST) $(SCAN_OUT)/bad-unstitched/mcs_frontend.v
+	! $(SCAN_RUN) --level mcs_frontend --netlists $(SCAN_OUT)/bad-unstitched/mcs_frontend.v \
+	  --out $(SCAN_OUT)/bad-unstitched > $(SCAN_OUT)/bad-unstitched.log 2>&1
+	! grep "SCAN FAIL mcs_frontend chain" $(SCAN_OUT)/bad-unstitched.log
+	grep "SCAN FAIL mcs_frontend .* is on no chain, with no known reason" $(SCAN_OUT)/bad-unstitched.log

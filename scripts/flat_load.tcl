@@ -209,6 +209,34 @@ foreach extra [flat_setting FLAT_EXTRA_SDC none] {
 set ::env(SIGNOFF_MODE) $flat_mode
 set ::clock_tree_built 1
 
+# The top's port delays count from its register nearest the mean clock
+# arrival. Its own sign-off sees the partitions as macros, whose registers
+# take no part in that mean. The cells that drive the partitions' register
+# clock pins are therefore cut while the constraints are read, and joined
+# again after. A disabled pin would still receive the clock.
+set clock_drivers {}
+if {[flat_setting FLAT_PORT_REFERENCE top] eq "top"} {
+  set clock_nets {}
+  foreach pin [all_registers -clock_pins] {
+    dict for {instance module} $flat_partitions {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        dict set clock_nets [get_full_name [get_nets -of_objects $pin]] $instance
+        break
+      }
+    }
+  }
+  dict for {net instance} $clock_nets {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output && is_hierarchical == 0"]
+    if {[llength $driver] != 1 || ![string match $instance/* [get_full_name $driver]]} {
+      flat_stop "the clock net $net has no single driver inside $instance"
+    }
+    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  set clock_drivers [get_cells [dict keys $clock_drivers]]
+  puts "flat: [llength $clock_drivers] clock drivers of the partitions' registers cut while the constraints are read"
+  set_disable_timing $clock_drivers
+}
+
 sta::redirect_string_begin
 set failed [catch {
   foreach file $flat_sdc { read_sdc $file }
@@ -218,7 +246,52 @@ puts -nonewline $sdc_log
 if {$failed || [llength [flat_warnings $sdc_log]]} {
   flat_stop "constraints: [lindex [flat_warnings $sdc_log] 0] $message"
 }
+if {[llength $clock_drivers]} {
+  unset_disable_timing $clock_drivers
+}
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- reference
+# Every port delay must name the reference register that the top's own
+# sign-off chose in the same mode and corner, so that the flat session
+# checks the same budgets.
+proc reference_pins {sdc_file} {
+  set references {}
+  set file [open $sdc_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{?([^ \}]+)\}?\].*-reference_pin \[get_pins \{?([^ \}]+)\}?\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  close $file
+  return [dict map {clock pins} $references { lsort [dict keys $pins] }]
+}
+
+set flat_written_sdc $flat_reports/$flat_name.sdc
+write_sdc -no_timestamp $flat_written_sdc
+set flat_references [reference_pins $flat_written_sdc]
+set top_sdc $flat_top_run/timing/$flat_mode/$flat_corner/effective.sdc
+set compared 1
+if {$flat_development && ![file readable $top_sdc]} {
+  puts "flat: DEVELOPMENT RUN WITHOUT THE TOP'S OWN CONSTRAINTS ($top_sdc)"
+  set compared 0
+  set top_references {}
+} else {
+  set top_references [reference_pins [flat_need $top_sdc]]
+}
+
 set flat_problems {}
+set clocks [lsort -unique [concat [dict keys $flat_references] [dict keys $top_references]]]
+if {![llength $clocks]} {
+  lappend flat_problems "no port delay names a reference register"
+}
+foreach clock $clocks {
+  set pins [expr {[dict exists $flat_references $clock] ? [dict get $flat_references $clock] : "none"}]
+  set own [expr {[dict exists $top_references $clock] ? [dict get $top_references $clock] : "none"}]
+  puts "flat: $clock port delays count from [join $pins {, }], in the top's sign-off from [join $own {, }]"
+  if {$compared && $pins ne $own} {
+    lappend flat_problems "$clock port reference [join $pins {, }], the top's own sign-off used [join $own {, }]"
+  }
+}
+
 set flat_loaded 1

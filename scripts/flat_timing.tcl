@@ -111,6 +111,57 @@ foreach {label filter} [concat [list all {}] $path_sets] {
 }
 
 # ============================================================================
+# Five worst paths of each check
+# ============================================================================
+# Logic counts the cells between the start and the end other than buffers
+# and inverters, Cells counts them all. A path is in to reg, reg to reg or
+# reg to out, in its set.
+proc path_row {check end} {
+  set cells {}
+  set logic 0
+  foreach point [lrange [get_property $end points] 1 end-1] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set cell [$pin instance]
+    if {[dict exists $cells $cell]} continue
+    dict set cells $cell 1
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]} {
+      incr logic
+    }
+  }
+
+  set ends {}
+  foreach pin [list [[[$end path] start_path] pin] [$end pin]] {
+    if {[$pin is_top_level_port]} {
+      lappend ends [get_full_name $pin] port
+    } else {
+      lappend ends [get_full_name [$pin instance]] reg
+    }
+  }
+  lassign $ends start start_kind finish finish_kind
+  set start_set [owner [[[$end path] start_path] pin]]
+  set finish_set [owner [$end pin]]
+  set label [expr {$start_set eq $finish_set ? $start_set : "boundary"}]
+  set kind [string map {port in} $start_kind]-[string map {port out} $finish_kind]
+  return [format "%-6s %9s %5d %5d  %-22s %s -> %s" $check [ps [$end slack]] $logic \
+            [dict size $cells] "$kind $label" $start $finish]
+}
+
+set path_header [format "%-6s %9s %5s %5s  %-22s %s" Check "Slack" Logic Cells Class "Start -> end"]
+lappend table "" "Five worst paths, slack in ps" $path_header [string repeat - 100]
+foreach {side check} {max setup min hold} {
+  set worst_rows {}
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack \
+                 -group_path_count 5 -endpoint_path_count 1] {
+    lappend worst_rows [list [$end slack] [path_row $check $end]]
+  }
+  foreach row [lrange [lsort -real -index 0 $worst_rows] 0 4] {
+    lappend table [lindex $row 1]
+  }
+}
+
+# ============================================================================
 # Checks of the setup
 # ============================================================================
 # An unclocked register, a loop or an unconstrained endpoint leaves paths

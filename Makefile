@@ -11,20 +11,23 @@ SRAM_MODELS := tb/models/mcs_sram_fault_pkg.sv tb/models/asap7_icg.sv \
                tb/models/fakeram7_256x32.sv tb/models/fakeregfile_64x64.sv
 
 include flow/scan.mk
+include flow/cells.mk
 
-.PHONY: help ci model xcheck signoff place synth handoff checks maps flat
+.PHONY: help ci model xcheck signoff place synth handoff checks maps flat bist-gl
 
 help:
 	@echo "make ci        checks of every landing (the CI entry)"
 	@echo "make place     every partition through placement"
 	@echo "make xcheck    four-state check of control outputs after reset (Icarus)"
 	@echo "make scan      shift simulation through every scan chain of the final netlists"
+	@echo "make bist-gl   BIST over the ring on the final netlists of all levels together"
 	@echo "make checks    own target checks of every routed level, each with its failing cases"
 	@echo "make maps      scan-chain map and map of SRAMs to BIST controllers, under build/maps"
 	@echo "make flat      flat timing and clock report of all levels, every mode at SS and FF"
+	@echo "make cells     cells of each level by unit and by placement step, into doc/cells.rst"
 	@echo "make model     Murphi models of the protocol (outside CI)"
 	@echo "make signoff   every level from a clean checkout, then signoff and the own checks"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of every level under build/handoff"
+	@echo "make handoff RUN=N  hand-off views, an SDC of each mode and MANIFEST.csv under build/handoff"
 
 # ============================================================================
 # Continuous integration
@@ -56,6 +59,12 @@ checks:
 
 maps:
 	$(MAKE) --no-print-directory -f flow/checks.mk maps
+
+# ============================================================================
+# BIST on the final netlists
+# ============================================================================
+bist-gl:
+	$(MAKE) --no-print-directory -f flow/bist.mk bist-gl
 
 # ============================================================================
 # Flat timing
@@ -91,28 +100,21 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(NUM_CORES) || status=1; \
 	done; \
-	for target in xcheck model scan scan-bad checks maps flat; do \
+	for target in xcheck model scan scan-bad checks maps flat bist-gl; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f flow/flat.mk flat-bad || status=1; \
+	$(MAKE) --no-print-directory -f flow/bist.mk bist-gl-bad || status=1; \
 	exit $$status
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# A view that the build has not made stops this target with its name.
+# GDS, LEF, Liberty, netlist, SPEF and IR reports of every level, an SDC of
+# each mode, the maps and the flat timing reports under HANDOFF_DIR, with
+# MANIFEST.csv. RUN names the run of runs/runs.rst that they come from. A
+# view that the build has not made stops this target with its name.
+HANDOFF_DIR ?= build/handoff
+
 handoff:
-	$(MAKE) --no-print-directory -f flow/views.mk VIEW_STAGE=6_final views-mcs_top
-	for level in $(LEVELS); do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  views=build/$$level/views; \
-	  mkdir -p build/handoff/$$level; \
-	  cp $$results/6_final.gds $$results/6_final.v build/handoff/$$level/ || exit 1; \
-	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_fast.lib $$views/$${level}_typical.lib \
-	     build/handoff/$$level/ || exit 1; \
-	  cp build/signoff/$$level/parasitics/*.spef build/handoff/$$level/ || exit 1; \
-	  cp constraints/$$level/$$level.sdc build/handoff/$$level/$$level.modes.sdc || exit 1; \
-	done
-	cp build/maps/scan_map.csv build/maps/scan_map.rst build/maps/bist_map.csv build/maps/bist_map.rst build/handoff/ || exit 1
-	mkdir -p build/handoff/flat
-	cp build/flat/result.txt build/flat/clocks.txt build/flat/*_SS.rpt build/flat/*_FF.rpt build/handoff/flat/ || exit 1
+	$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_DIR=$(HANDOFF_DIR) RUN=$(RUN) handoff

@@ -96,6 +96,20 @@ the Debian package rumur. Layout pictures need ImageMagick's `convert`.
 | `make maps` | scan-chain map and map of SRAMs to BIST controllers, under build/maps |
 | `make flat` | flat timing and clock report across the levels from their sign-off runs, func, bist and shift at SS and FF, under build/flat |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then every own check |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the maps and the flat timing reports, under build/handoff |
+| `make handoff RUN=N` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, IR reports and one SDC per mode of every level, the maps and the flat timing reports, under build/handoff with MANIFEST.csv |
 
-The test command is `make ci`.
+The test command is `make ci`. CI calls .ci/run, which links build/ to a new
+empty folder under /var/cache/pontedera/ci-build for every run and first
+removes the folders of earlier runs that have ended, so no run starts from
+old results. From an empty folder a CI run takes 30 minutes on about ten
+cores, above the 20 minutes aimed at, of which the queue scheduler's flow
+through global placement takes 15.
+
+The hand-off checks that the top's GDS holds both partitions' cells, and
+writes each mode's SDC with write_sdc from the level's constraints on its
+routed netlist, so the file needs no SIGNOFF_MODE and no helper script. Each
+SDC is read back on its own with the netlist and Liberty, and must read
+without a warning. MANIFEST.csv gives every file's size, SHA-256 and source,
+the verdict and time of the sign-off runs that it rests on, whether it equals
+the file that a sign-off run read, the commit (marked -dirty for a changed
+tree) and N, the run of runs/runs.rst that the caller names.

@@ -16,6 +16,9 @@ LEVEL_RESULTS = $(LEVEL_BUILD)/results/asap7/$(LEVEL)/base
 LEVEL_OBJECTS = $(LEVEL_BUILD)/objects/asap7/$(LEVEL)/base
 LEVEL_SDC     = constraints/$(LEVEL)/$(LEVEL).sdc
 
+# a level's flow-only additions to its constraints, where it has any
+LEVEL_FLOW_SDC = $(wildcard constraints/$(LEVEL)/$(LEVEL)_flow.sdc)
+
 # The platform sets DONT_USE_CELLS itself, so its list goes on the command
 # line with DFFHQx4 added, which has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -63,7 +66,7 @@ flow-place: flow-check-gpl
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 flow-cts: flow-place
-	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
+	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) $(LEVEL_FLOW_SDC) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
 	  $(ORFS) do-4_1_cts do-4_cts
 
 # Judged here: overflow and slack on the global routes.

@@ -8,8 +8,11 @@ TOP_CORES   ?= 8
 TOP_RESULTS  = $(VIEW_ROOT)/mcs_top/results/asap7/mcs_top/base
 TOP_SIGNOFF  = $(VIEW_ROOT)/signoff
 
-# The partition flow's stages, run on the top, routing too on TOP_CORES
-TOP_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=mcs_top NUM_CORES=$(TOP_CORES) ROUTE_CORES=$(TOP_CORES)
+# The partition flow's stages, run on the top, routing too on TOP_CORES.
+# The top reads the partitions' views and GDS from the same root that
+# views-partitions writes them to.
+TOP_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=mcs_top NUM_CORES=$(TOP_CORES) ROUTE_CORES=$(TOP_CORES) \
+           MCS_VIEW_ROOT=$(abspath $(VIEW_ROOT))
 
 # ============================================================================
 # Stages

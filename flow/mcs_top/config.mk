@@ -95,6 +95,12 @@ export PLACE_DENSITY         = 0.60
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/mcs_top/pre_gpl.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mcs_top/post_gpl.tcl
 
+# Repeaters of the sector write-data lane along the north strip. A BUFx6f
+# over 100 um of routed lane plus its drop to a pin stays well inside the
+# slew limit at the slow corner (specification, section 7).
+export MCS_LANE_REPEATER_SPACING = 100
+export MCS_LANE_REPEATER_CELL    = BUFx6f_ASAP7_75t_L
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -102,6 +108,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mcs_top/post_gpl.tcl
 # leave the partitions unclocked here, so the top builds its own trunk.
 export PRE_CTS_TCL  = $(FLOW_DIR)/mcs_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/mcs_top/cts_post.tcl
+
+# Repair after the tree reads the sign-off constraints with a hold margin
+# at the fabric inputs added.
+export MCS_SDC_FILE = $(PROJECT_DIR)/constraints/mcs_top/mcs_top_flow.sdc
 
 # ============================================================================
 # Routing

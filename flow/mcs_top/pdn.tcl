@@ -14,11 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8/M9 mesh, whose M9 straps are the block's supply pins. The M7 pitch of
 # 4.32 um puts a strap of each net on every row of the 5 um rows beside the
 # front end.
+#
+# Nearly all of the current is the partitions', which enters their M6
+# straps from the M7 straps and reaches M7 from the M8 straps. M8 straps
+# 10 um apart put one of each net under every 16 um bump pad, whose feed
+# points would otherwise reach M8 only along the thin M9 strap. The M9
+# straps carry the bump plan and stay as they are.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20   -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10   -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25   -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}

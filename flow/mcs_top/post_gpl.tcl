@@ -214,6 +214,125 @@ dict for {k order} $chain_flops {
 }
 
 # ============================================================================
+# Sector write-data repeaters
+# ============================================================================
+# Each bit of sec_wdata runs from the front end's north edge to all four
+# queue schedulers along the north strip. Buffered net by net, the far ends
+# at the outer instances missed the slew limit once routed. The placer's
+# buffers on the lane are therefore removed, and every bit gets a west and
+# an east chain of repeaters at fixed steps from its front-end pin, each in
+# a band of the strip that follows the bit. A queue-scheduler pin hangs on
+# the segment that passes over it.
+set dbu           [$block getDbUnitsPerMicron]
+set core          [$block getCoreArea]
+set lane_spacing  [expr {round($::env(MCS_LANE_REPEATER_SPACING) * $dbu)}]
+set lane_master   [[ord::get_db] findMaster $::env(MCS_LANE_REPEATER_CELL)]
+set head_offset   [expr {round(2.0 * $dbu)}]
+set frontend      [$block findInst u_frontend]
+
+# buffers and partition pins below a net, through buffers alone
+proc lane_tree {net} {
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      utl::error FLW 958 "post_gpl.tcl: [$inst getName] on the sector write-data lane is no buffer"
+    }
+    lassign [lane_tree [[$inst findITerm Y] getNet]] below_buffers below_sinks
+    lappend buffers $inst {*}$below_buffers
+    lappend sinks {*}$below_sinks
+  }
+  return [list $buffers $sinks]
+}
+
+# ---------------------------------------------------------------- strip bands
+set strip_low 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_low [expr {max($strip_low, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_low  [expr {$strip_low + round(1.0 * $dbu)}]
+set strip_high [expr {[$core yMax] - [$lane_master getHeight] - round(1.0 * $dbu)}]
+
+set lane_pins {}
+foreach iterm [$frontend getITerms] {
+  if {[regexp {^sec_wdata\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+    lappend lane_pins [list $bit $iterm]
+  }
+}
+set lane_bits [llength $lane_pins]
+
+# ---------------------------------------------------------------- chains
+set removed  0
+set inserted 0
+foreach entry $lane_pins {
+  lassign $entry bit source
+  set source_net [$source getNet]
+  lassign [lane_tree $source_net] buffers sinks
+  if {[llength $sinks] != 4} {
+    utl::error FLW 959 "post_gpl.tcl: sec_wdata\[$bit\] reaches [llength $sinks] queue schedulers, not 4"
+  }
+
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  set old_nets {}
+  foreach buffer $buffers {
+    lappend old_nets [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+
+  set pin_x [lindex [center_of [$source getBBox]] 0]
+  set band_y [expr {round($strip_low + ($strip_high - $strip_low) * ($bit + 0.5) / $lane_bits)}]
+  foreach side {west east} sign {-1 1} {
+    set side_sinks {}
+    set reach 0
+    foreach sink $sinks {
+      set distance [expr {$sign * ([lindex [center_of [$sink getBBox]] 0] - $pin_x)}]
+      if {$distance > 0} {
+        lappend side_sinks [list $sink $distance]
+        set reach [expr {max($reach, $distance)}]
+      }
+    }
+    if {![llength $side_sinks]} continue
+
+    set segments {}
+    set net $source_net
+    set count [expr {($reach + $lane_spacing - 1) / $lane_spacing}]
+    for {set k 0} {$k < $count} {incr k} {
+      set name sec_wdata_${side}_${bit}_$k
+      set repeater [odb::dbInst_create $block $lane_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      set x [expr {$pin_x + $sign * ($k * $lane_spacing + $head_offset) - [$lane_master getWidth] / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$lane_master getWidth])}]
+      $repeater setLocation $x $band_y
+      $repeater setPlacementStatus PLACED
+      lappend segments $output
+      set net $output
+      incr inserted
+    }
+    foreach side_sink $side_sinks {
+      lassign $side_sink sink distance
+      $sink connect [lindex $segments [expr {min($count - 1, $distance / $lane_spacing)}]]
+    }
+  }
+}
+utl::info FLW 960 "post_gpl.tcl: sector write-data lane, $removed placement buffers replaced by $inserted repeaters"
+
+# ============================================================================
 # Output port buffers
 # ============================================================================
 # Timing-driven placement rebuffers long nets while the cells still move,

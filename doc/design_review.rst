@@ -236,7 +236,7 @@ specification, and table 1 gives the test or run that covers it.
        until software writes 1 to clear it (specification, section 4.2). The
        integration notes still bound the handshake and the time to START,
        since a core reset clears the owed count.
-     - refresh_drop run.
+     - refresh run, its refresh drop.
    * - C3
      - minor
      - The guarded-entry rule had no checked wait bound, and the pair-loop

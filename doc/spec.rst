@@ -25,39 +25,52 @@ how it is placed, clocked, tested and verified.
 -------------------------
 
 The design has three levels, and each has a sign-off configuration under
-its level name. Table 1 lists them with the cell counts of the plan and of the
-first synthesis.
+its level name. Table 1 lists them with the cell counts of the plan, of the
+flow's synthesis and of the routed databases (run 11 for mcs_qsched, run 10 for
+mcs_frontend and run 13 for mcs_top). Placed cells are the standard cells
+other than taps, row-end cells, fillers and decaps. Macros are not counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 11 12 10 37
+   :widths: 13 15 10 11 9 11 31
 
    * - Level
      - Instances
      - Cells, plan
-     - Cells, first synthesis
-     - Flops, first synthesis
+     - Cells, synthesis
+     - Flops
+     - Cells, placed
      - Macros (wrapper instance, wrapper, macro)
    * - mcs_top
      - the block
      - 11,000 own
-     - about 5,100 own
-     - 2,116 own
+     - 5,600 own
+     - 2,118 own
+     - 13,330 own
      - none
    * - mcs_frontend
      - u_frontend
      - 18,000
      - 18,554
      - 5,310
+     - 23,256
      - u_meta_data_ram (mcs_ram_256x64, fakeram_256x64), u_meta_tag_ram
        (mcs_ram_256x32, fakeram7_256x32)
    * - mcs_qsched
      - u_qsched0 to u_qsched3
      - 22,000 each
-     - 33,714 each
-     - 5,874 each
+     - 34,434 each
+     - 5,961 each
+     - 37,048 each
      - u_payload_rf (mcs_rf_64x64, fakeregfile_64x64), u_wdata_ram
        (mcs_ram_64x256, fakeram7_64x256)
+   * - Block
+     - \
+     - about 117,000
+     - 161,890
+     - 31,272
+     - 184,778
+     - ten SRAMs
 
 Queue scheduler u_qsched\ *n* serves sub-channel *n*.
 
@@ -66,16 +79,47 @@ which lies in the shared package mcs_pkg because the front end's credit
 counters use it too. The requirements allow 48 to 64 entries. At the planned
 64 the queue scheduler synthesized to 41,149 cells and 7,265 flops, and at 48
 to 33,714 cells and 5,874 flops (run r01). The entries and the age matrix
-make most of the difference. QUEUE_DEPTH is 48, the value that comes nearest
-the planned 22,000 cells, and it is not overridden at instantiation. The SRAMs
-stay 64 words deep.
+make most of the difference. QUEUE_DEPTH is 48, the least that the
+requirements allow, and it is not overridden at instantiation. The SRAMs stay
+64 words deep. The RTL of the routed run 11 synthesized to 34,434 cells and
+5,961 flops.
 
-The front end synthesized close to its plan (run r02). The top's own logic
-came out far under the 11,000 cells planned, and nothing was added to it to
-reach that figure. The block thus holds about 158,500 synthesized cells,
-57,400 of them unique, against the 117,000 and 51,000 of the requirements,
-and ten SRAMs. The four queue schedulers lie about 46,900 cells above their
-plan, and the top about 5,900 cells below its own.
+The plan's size is corrected to the design as built. The block places
+184,778 cells against the 117,000 of the plan, and 73,634 of them are unique
+(one queue scheduler, the front end and the top) against 51,000. The four
+queue schedulers hold 60,192 cells more than their plan, the front end 5,256
+and the top 2,330. About two thirds of the excess, 44,890 cells, is already in
+the synthesis, and the rest comes from placement and routing. The design is
+not cut down to the old figure, because the queue depth is at its minimum and
+no unit can be left out.
+
+Each level's cells by unit, mapped from the RTL hierarchy, are given in the
+first of the two tables below, and the cells that placement and routing add
+in the second. ``make cells`` writes both tables from a synthesis that keeps the
+hierarchy and from the routed databases. This synthesis reads the RTL with
+read_slang and maps it with the flow's libraries, dont-use list and ABC
+settings, as the flow does, but ABC maps each module on its own and no logic
+is shared or removed across a module boundary. Its totals therefore lie above
+those of the flow's flat synthesis, by 17.6% for mcs_qsched, 1.7% for
+mcs_frontend and 15.2% for the block. The top is synthesized with its
+hierarchy kept in the flow too, and the two agree within 3 cells. The same
+settings without the hierarchy give 34,316 cells for mcs_qsched on the same
+RTL, so the difference comes from the kept boundaries and not from the
+settings. The units' flop counts agree with the flat synthesis within 20 flops
+at every level. The 48 queue entries take the largest share of the queue
+scheduler, 17,808 cells in this synthesis, followed by the age matrix and the
+sixteen bank machines.
+
+.. include:: cells.rst
+
+Placement and routing add 22,888 cells to the block, 14% of its
+synthesized cells. Hold cells make up the largest group (13,678): 1,877 in
+each queue scheduler, 3,731 in the front end and 2,439 in the top. Repair
+buffers and port buffers follow, and the clock tree with the top's trunk adds
+3,307 buffers. The buffers and tie cells that synthesis inserted are removed
+before placement (13,347), and repair places one tie cell for each tied pin
+instead. No clock gate is added, and the 452 clock gates of the block are
+those of the RTL's mcs_clock_gate wrappers.
 
 1.2 Data flow
 -------------
@@ -774,6 +818,16 @@ flops fill the other seven. In shift mode ``test_mode`` and ``scan_en`` are 1
 and both clocks run at 10 ns. The resets are synchronous, and ``rst_n`` and
 ``ring_rst_n`` need no bypass in test.
 
+Every flip-flop of every level is a scan flop on a chain, the synchronizer
+stages and the ring-domain flops included. The only sequential cells on no
+chain are the latches of the clock gates (ICGx1), which ``test_mode`` holds
+transparent in shift through their SE pins. There are 48 in the front end,
+101 in each queue scheduler and none among the top's own cells. ``make scan``
+lists, from the final netlists, every sequential cell that the chain trace
+does not reach, with the reason given by a committed table of instance and
+cell name patterns, and the share of scan flops at each level. A cell that
+no pattern covers fails the run.
+
 7 Floorplan
 ===========
 
@@ -783,76 +837,106 @@ and both clocks run at 10 ns. The resets are synchronous, and ``rst_n`` and
 The block sits in a long outline between the PHY, along its south edge, and
 the fabric to its north. The partitions stand in one row in PHY order from
 west to east, with the front end in the middle, and the top owns a strip along
-each long edge. Table 13 gives the regions at the partition widths estimated
-in section 7.2.
+each long edge. Table 13 gives the regions of the routed top (run 13).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 52
+   :widths: 20 16 14 50
 
    * - Region
      - x (um)
      - y (um)
      - Contents
    * - South strip
-     - 0 to 662
+     - 0 to 700.24
      - 0 to 9
      - DFI port registers above each PHY slice, allocators and command muxes
        at the pair channels, queue-scheduler scan wiring
    * - u_qsched0 (MY)
-     - 2 to 138
+     - 2.02 to 145.32
      - 9 to 111.6
      - sub-channel 0
    * - Pair channel 0
-     - 138 to 148
+     - 145.32 to 155.33
      - 9 to 111.6
      - nominate and grant wires, clock branch
    * - u_qsched1
-     - 148 to 284
+     - 155.33 to 298.63
      - 9 to 111.6
      - sub-channel 1
    * - Channel
-     - 284 to 290
+     - 298.63 to 304.61
      - 9 to 111.6
      - clock branch
    * - u_frontend
-     - 290 to 372
+     - 304.61 to 395.65
      - 9 to 111.6
      - front end
    * - Channel
-     - 372 to 378
+     - 395.65 to 401.67
      - 9 to 111.6
      - clock branch
    * - u_qsched2 (MY)
-     - 378 to 514
+     - 401.67 to 544.97
      - 9 to 111.6
      - sub-channel 2
    * - Pair channel 1
-     - 514 to 524
+     - 544.97 to 554.98
      - 9 to 111.6
      - nominate and grant wires, clock branch
    * - u_qsched3
-     - 524 to 660
+     - 554.98 to 698.28
      - 9 to 111.6
      - sub-channel 3
    * - North strip
-     - 0 to 662
+     - 0 to 700.24
      - 111.6 to 135.6
      - sector bus, fabric and read-completion registers, ring node,
        sequencer, clock trunk
 
-The die is 2 + 4 × 136 + 82 + 10 + 10 + 6 + 6 + 2 = 662 um wide and
-9 + 102.6 + 24 = 135.6 um tall at these estimates. The channels are 10 um
-at the two pair channels and 6 um beside the front end, within the 12 um
-limit. The flow sizes the die around the partitions' abstracts, so the x
-coordinates follow the placed widths. The routed partitions are 143.3 um
-(mcs_qsched) and 91.04 um (mcs_frontend) wide, which gives a die of
-700.24 x 135.6 um, a ratio of 5.2 to 1.
+The flow sizes the die around the partitions' abstracts. With the routed
+widths of 143.3 um (mcs_qsched) and 91.04 um (mcs_frontend), a 2 um margin at
+each end, two 10 um pair channels and two 6 um channels beside the front end,
+the die is
 
-The north strip was first 18 um tall. About 760 nets of the sector bus and
-the fabric and read-completion ports cross it above the front end, on M2, M4
-and M6 only, and at 18 um global routing overflowed by 1,668 on those layers
-(run r11). It is therefore 24 um tall.
+   2 × 2 + 4 × 143.3 + 91.04 + 2 × 10 + 2 × 6 = 700.24 um
+
+wide, and with the 9 um south strip, the 102.6 um partition row and the 24 um
+north strip it is 9 + 102.6 + 24 = 135.6 um tall. The place_macro step puts
+each partition on the top's routing tracks, which moves it by up to 0.04 um,
+so the channels measure 10.01 um and 5.98 to 6.02 um, within the 12 um limit.
+
+The pair channels carry the nominate and grant wires between the mirrored
+instances and their allocator, and each channel takes a clock branch from the
+north strip to the south strip. The front end's channels carry only that
+branch, so they are the narrower.
+
+The north strip was first 18 um tall. About 760 nets of the sector bus and of
+the fabric and read-completion ports run along it above the front end, on M2,
+M4 and M6 (run r11). M2 also carries the rails and the pins of the strip's
+own cells, and an 18 um strip offers 375 M4 tracks at 0.048 um and 281 M6
+tracks at 0.064 um, 656 together, fewer than those nets. Global routing
+overflowed by 1,668 on those layers. At 24 um the strip offers 500 and 375
+tracks, 875 together, and the top routed with no overflow.
+
+The outline is 700.24 / 135.6 = 5.16 to 1, which meets the requirements'
+outline of about 5 to 1. The requirements give the ratio as a shape to sit
+between the PHY and the fabric, while every dimension of the die is fixed by
+another target. The widths follow from the utilization targets of 52% and 53%
+(51.88% and 52.97% routed, runs 11 and 10), the channels hold what they carry,
+and the strips are as tall as their registers and routing need. An outline of
+exactly 5 to 1 would cost one of them:
+
+- At 135.6 um tall the die would be 678 um wide. Taking the 22.2 um from the
+  queue schedulers makes each 5.56 um narrower and raises its utilization to
+  about 54%, over its target, and the channels have no 22 um to give.
+- At 700.24 um wide the die would be 140.05 um tall. The 4.45 um added to a
+  strip would hold no cell and no route that the strip needs, and would add
+  3.3% to the area.
+
+The ratio thus lies 3.3% above 5 to 1, and each sub-channel's DFI pins stay
+within the 143.3 um of its queue scheduler, above its PHY slice. At the 18 um
+north strip the ratio was 5.40 to 1 (run r11).
 
 The partition row was first planned at 90 um. At that height the first
 synthesis would have stretched the die to about 750 um, 6.4 to 1 against the
@@ -947,6 +1031,47 @@ lane runs east and west from the front end in the north strip on M4 and M6 and
 drops into each partition's north edge. The top crosses the partitions only
 vertically, on M7. M8 and M9 carry power.
 
+7.5 Sector write-data repeaters
+-------------------------------
+
+The front end drives each of the 256 bits of ``sec_wdata`` from its north edge
+to the same pin of all four queue schedulers. A bit thus spans the north strip
+from about 15 um to 685 um, and its far ends lie about 330 um from its source
+pin. Every bit gets two chains of BUFx6f repeaters, one running west and one
+east, whose first repeaters stand 2 um either side of the bit's front-end pin
+and whose next ones follow every 100 um. A queue-scheduler pin hangs on the
+segment that passes over it. The repeaters of one bit sit in a band of the
+strip that follows the bit order, so the lane keeps its order along the
+strip. The chains are built after global placement, in place of the buffers
+that the placer put on each net alone, and take 1,782 repeaters.
+
+The spacing follows from the slew limit of 0.32 ns at the slow corner. A
+segment of length L, driven by a repeater of output resistance R and loaded
+by the next repeater and a partition pin, C, has a slew of about
+
+   S = 2.2 × (R × (c × L + C) + r × L × (c × L / 2 + C))
+
+The BUFx6f's slow-corner table gives R = 0.9 kOhm (2.0 ps a femtofarad). With
+the flow's wire estimate of r = 32.3 Ohm/um, c = 0.19 fF/um (M4) and
+C = 2.2 fF, the slew reaches 0.224 ns, the limit less 30% for routing, at
+L = 145 um. The longest segment is 100 um along the strip plus a drop of at
+most 24 um to a pin, where the formula gives 0.17 ns. Behind a BUFx6f the
+routed lane of run 13 measured 0.20 to 0.26 ns over 170 to 180 um, which the
+formula reproduces with M4's resistance of 20.3 Ohm/um.
+
+The following table gives the lane's worst slew at each queue scheduler's
+256 pins at the slow corner, with sign-off's extracted parasitics, before the
+repeaters (run 13, placement buffers) and with them.
+
+============ ================ ================
+Instance     Run 13 (ns)      Repeaters (ns)
+============ ================ ================
+u_qsched0    0.343            0.124
+u_qsched1    0.254            0.159
+u_qsched2    0.255            0.178
+u_qsched3    0.310            0.155
+============ ================ ================
+
 8 Clock tree and power
 ======================
 
@@ -969,7 +1094,46 @@ Each partition has M1 and M2 rails, M5 and M6 straps, and its supply pins on
 M6. The top has the same in its strips, M7 straps over the whole block that
 join the partitions' M6 pins, and an M8 and M9 mesh. The SoC feeds each rail
 through flip-chip bumps 50 um apart. The top's IR analysis takes as its
-sources the M9 straps under each 16 um bump pad.
+sources the M9 straps under each 16 um pad, 9 points a pad. The following
+table gives the top's straps.
+
+===== ============ ============ ========================================
+Layer Width (um)   Pitch (um)   Role
+===== ============ ============ ========================================
+M7    0.544        4.32         over the whole block, vias to the
+                                partitions' M6 pins at a cut pitch of
+                                0.078 um
+M8    1.6          10           one strap of each rail under every pad
+M9    1.6          25           supply pins, every other strap of a rail
+                                under a bump column
+===== ============ ============ ========================================
+
+About 93% of the block's power is drawn inside the partitions, so the top's
+drop is set by the path from the pads through M9 and M8 to the M7 straps over
+each partition. The two rails differ in where their pads lie. The VDD pad rows
+at y = 30 and 80 um lie either side of the partitions' middle, and the VSS
+rows at y = 55 and 105 um lie at the middle and above the partitions' north
+edge. With M8 straps 20 um apart, every VDD pad also lay over an M8 strap of
+its own rail, while the lower VSS row (y = 47 to 63 um) fell between two VSS
+straps, so its current ran along the 1.6 um M9 strap to reach M8. M8 straps
+10 um apart put a strap of each rail under every pad, and M7 straps of
+0.544 um instead of 0.288 um halve the resistance from M8 down to a
+partition's pins. The VSS drop stays the larger of the two because half of
+its pads lie 45 um from the partitions' middle, which the bump plan fixes.
+
+The following table gives the top's static drop at each partition instance
+at the workload's power, with the grid of run 13 and with the grid above.
+
+============ ============== ============== ============== ==============
+Instance     VDD, run 13    VSS, run 13    VDD            VSS
+============ ============== ============== ============== ==============
+u_qsched0    8.6 mV         14.8 mV        3.9 mV         8.9 mV
+u_qsched1    11.9 mV        14.0 mV        6.5 mV         7.9 mV
+u_frontend   10.1 mV        9.2 mV         5.3 mV         4.9 mV
+u_qsched2    10.5 mV        13.5 mV        5.4 mV         7.5 mV
+u_qsched3    10.2 mV        15.1 mV        5.0 mV         9.1 mV
+Worst        1.70%          2.16%          0.93%          1.30%
+============ ============== ============== ============== ==============
 
 The drops of the two levels add, and the 3% static IR limit of the requirements
 is shared as 2% for the top and 1% inside each partition. The split stands
@@ -1079,6 +1243,27 @@ Flat timing across both levels is checked by a project script in sta with
 the netlist and SPEF of each level, in all modes and at both corners, because
 the top's sign-off times the partitions by their Liberty views.
 
+The top's port delays count from its own register nearest the mean clock
+arrival at its own registers. In the top's sign-off the partitions are
+macros, so their registers take no part in that mean. In the flat session
+the top's constraints would pick the reference among the registers of every
+level, so the cells that drive the partitions' register clock pins are
+disabled while the constraints are read and enabled again before timing. The
+flat run fails unless each clock's reference register is the one that the
+top's sign-off chose in the same mode and corner.
+
+This is the budget of table 18, not an easier one. The fabric, the PHY and
+the ring see the top's ports and its clock tree, never a partition's
+insertion delay. The reference register, the delays, the uncertainties and
+the derates are those of the top's sign-off, and no path leaves the check.
+Only the clock arrival at the reference register is computed anew, from the
+flat parasitics. A reference among all levels' registers moves with the
+partitions' trees and trades slack between setup and hold. At FF it fell on
+a front-end register whose early clock arrival is 3.9 ps before that of the
+top's reference (``wdat_data_q[163]``). That made every input's hold check
+3.9 ps harder and its setup check easier (by 1.3 ps on the worst input), and
+the outputs' checks the other way round.
+
 10 Verification
 ===============
 
@@ -1149,11 +1334,15 @@ the review findings that each covers (the design review, table 1).
      - O2, O3
    * - writes
      - back-to-back 64-byte writes to one pair in efficiency mode, with each
-       write burst checked
+       write burst checked, and reads held behind a write whose beats come
+       late, which fill the write-beat buffer to its last slot
      - O1
    * - misses
      - misses to more lines than the miss table holds, with row conflicts,
-       fills under sustained traffic, a write that misses, and credits at zero
+       fills under sustained traffic, a write that misses, credits at zero, a
+       burst of misses that takes all 12 entries with every tag of their words
+       read back, and the one-cycle fall of ``fab_req_ready`` after each fill
+       in a row-hit stream
      - O4, O5, L4, R1
    * - fsp
      - a switch during a back-to-back write stream, within a bound, and an
@@ -1171,7 +1360,9 @@ the review findings that each covers (the design review, table 1).
    * - bist
      - BIST start during traffic, a BIST_MODE write outside a drained test
        freeze, a switch during BIST, a clean run with
-       ``FIGURE bist_cycles N``, and traffic after BIST
+       ``FIGURE bist_cycles N``, traffic after BIST, BIST start refused while
+       a fill is due or held under BIST_MODE, and a second run with a stuck
+       bit that shows only at the last read of the run
      - L1, R4
    * - bist_fault
      - a stuck bit in each of the ten macros in turn, reported for that macro
@@ -1179,9 +1370,10 @@ the review findings that each covers (the design review, table 1).
      - \
    * - refresh
      - a short tREFI with the REF interval checked under traffic, during
-       metadata misses and while frozen, and the age limit under a row-hit
-       read stream with one old write
-     - R2, R6, M2, A1
+       metadata misses and while frozen, the age limit under a row-hit read
+       stream with one old write, a read guarded at the minimum tRAS of six
+       with no PRE of its bank while it waits, and a refresh drop
+     - R2, R6, M2, A1, C2, C3
    * - start
      - START set late after a reset, nothing released before START and 1,024
        cycles, TIMING writes reaching both sets before START and the inactive
@@ -1195,6 +1387,22 @@ the review findings that each covers (the design review, table 1).
        freeze asked for during a switch
      - \
 
+In the refresh drop, the PHY model holds a switch's handshake for 11.5
+intervals of sub-channel 1, whose tREFI is 800 cycles. The queue schedulers of
+sub-channels 0, 2 and 3 have tREFI of 1,060, 970 and 920 cycles, so 8, 11, 9
+and 10 expiries fall inside the hold and every backlog reaches eight. The run
+places each sub-channel's expiries from its own REF commands, and both ends of
+the hold lie at least 150 cycles from an expiry, so exactly 0, 3, 1 and 2
+refreshes are lost. The run checks QSTATUS.REFRESH_DROPPED in all four
+sub-channels during and after the handshake, that it ignores a write of 0,
+and that a write of 1 clears it in the written sub-channel alone. During the
+drop the DFI checker counts each refresh beyond eight owed as lost, and its
+count and the backlog served after the release must match the run's for
+every sub-channel. At all other times a ninth refresh owed fails. The
+guarded read waits behind row hits to another row of its bank with tRCD at 20
+and tRAS at 6, so a PRE of its bank would be legal between its ACT and its RD
+if the held-back set did not keep it out.
+
 The bench's PHY model finishes a handshake that a core reset cuts, and the
 core_reset run cuts a switch's handshake and checks that the block waits for
 the late answer before its start handshake (M1). The DFI checker fails a REF
@@ -1207,7 +1415,8 @@ measured by the workload run over a steady window with no refresh and no
 fills. Refresh costs each sub-channel about tRFC / tREFI of its time, 7% at the
 reset values, and the front end stops when any one queue is out of credits,
 so the long-run rate under refresh is lower than the figure. The BIST run's
-length is printed as ``FIGURE bist_cycles N`` and is held to 10,000 cycles.
+length is printed as ``FIGURE bist_cycles N`` and is held to 10,000 cycles,
+and BIST_CYCLES must read exactly 5,126 after every run (section 5).
 
 10.3 Sign-off
 -------------
@@ -1227,6 +1436,22 @@ Project scripts cover the rest:
   keep-outs, pin sides, macro and partition orientation, chains and routing
   layers), on the placed design in CI and on the routed one at sign-off
 - the scan-chain map and the map of SRAMs to BIST controllers
+- a BIST simulation of the final netlists of all levels together
+
+The bench runs each level's netlist with the other levels as RTL, so the
+BIST simulation is the one run in which the top's final netlist meets the
+final netlists of the front end and of the queue scheduler, the latter in
+all four instances. It adds the bench's SRAM and clock-gate models and the
+kit's cell models and runs in Icarus with the scan inputs at their
+functional values. Over the ring it sets CTRL.START, waits for the release,
+sets TEST_FREEZE and then BIST_MODE, starts BIST, and reads BIST_RESULT,
+BIST_CYCLES, FBIST and each QBIST. BIST_CYCLES must equal the figure of the
+bench's bist run on the RTL and be at most 10,000, and each partition's
+status must agree with its bits of BIST_RESULT. Two more runs hold one read
+bit of one word at 0, bit 19 of word 173 in the front end's 256x32 and bit
+201 of word 42 in the 64x256 of u_qsched3, and each must report that macro
+alone as failed. ``make bist-gl`` runs all three and writes the result of
+each macro with its instance and controller.
 
 CI runs the lock, design, bench and coverage checks, mutants at the top, the
 early sign-off of each level, the flow of mcs_qsched through global placement,

@@ -93,6 +93,16 @@ says    = "XCHECK FAIL"
 patch = "tests/cases/scan_en_at_speed.patch"
 fails = "bench"
 
+# a lost refresh must show in QSTATUS of its own sub-channel
+[[fault]]
+patch = "tests/cases/refresh_drop_never_set.patch"
+fails = "bench"
+
+# the guarded read's bank must stay open between its ACT and its RD
+[[fault]]
+patch = "tests/cases/guarded_bank_precharged.patch"
+fails = "bench"
+
 # ============================================================================
 # Coverage
 # ============================================================================

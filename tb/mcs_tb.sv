@@ -39,6 +39,8 @@ module mcs_tb;
   localparam int STATUS_BIST_REFUSED   = 'h080;
   localparam int STATUS_SWITCH_REFUSED = 'h100;
 
+  localparam int QSTATUS_REFRESH_DROPPED = 'h100;
+
   localparam int RING_LIMIT = 400;
 
   // Each profile raises some values above their reset values, so that a set that was never
@@ -47,6 +49,9 @@ module mcs_tb;
   int profile_b [$]       = '{T_RCD, 22, T_RP, 20, T_RAS, 44, T_RTW, 14, T_WTR, 15, T_WR, 20};
   int profile_refresh [$] = '{T_RCD, 40, T_RAS, 44, T_RTW, 12, T_FAW, 40, T_REFI, 4000, T_RFC, 40, T_AGE, 256};
   localparam int PROFILE_FULL [13] = '{18, 17, 40, 8, 40, 2, 12, 13, 18, 8, 260, 3000, 400};
+
+  // tRAS and AGE at their minimum, tWTR well above tRCD
+  localparam int SET_GUARD [13] = '{6, 8, 6, 4, 16, 2, 8, 20, 6, 4, 40, 4000, 64};
 
   // The timing run's two sets have distinct fields and differ in most bits. Bit 2 is set in every
   // field of the first and clear in every field of the second.
@@ -393,10 +398,21 @@ module mcs_tb;
   task automatic write_timing(input int index, input int value, input bit both);
     ring_write(REG_BROADCAST + index, value);
     if (both) begin
-      timing_set[0][index] = value;
-      timing_set[1][index] = value;
+      set_timing(0, index, value);
+      set_timing(1, index, value);
     end else begin
-      timing_set[1 - active_set][index] = value;
+      set_timing(1 - active_set, index, value);
+    end
+  endtask
+
+  // one queue scheduler alone
+  task automatic write_own_timing(input int subchannel, input int index, input int value);
+    ring_write(qsched_register(subchannel, index), value);
+    if (!start_sent) begin
+      own_set[subchannel][0][index] = value;
+      own_set[subchannel][1][index] = value;
+    end else begin
+      own_set[subchannel][1 - active_set][index] = value;
     end
   endtask
 
@@ -738,6 +754,27 @@ module mcs_tb;
     end
     wait_fabric(4000);
     drain(3000);
+
+    beat_buffer_full();
+  endtask
+
+  // A write whose beats come late holds the reads and writes behind it. Once it leaves, the
+  // reads go out while the later writes' beats keep arriving, which fills the write-beat
+  // buffer to its last slot. Rounds with one to four leading writes move the pointers.
+  task automatic beat_buffer_full();
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k <= round % 4; k++) begin
+        void'(write_line(make_line(0, 2, 4, 2 * k + round), 0, (k == round % 4) ? 24 : 0));
+      end
+      for (int k = 0; k < 8; k++) begin
+        void'(read_line(make_line(k % 2, (k % 2 == 0) ? 2 : 3, (k % 2 == 0) ? 4 : 6, 32 + k), 0));
+      end
+      for (int k = 0; k < 4 + round % 3; k++) begin
+        void'(write_line(make_line(1, 3, 6, 40 + k), 0, 0));
+      end
+      wait_fabric(2000);
+      drain(2000);
+    end
   endtask
 
   // ------------------------------------------------------------------ misses
@@ -816,6 +853,141 @@ module mcs_tb;
     end
     wait_fabric(15000);
     drain(4000);
+
+    miss_table_sweep();
+    fills_in_full_stream();
+  endtask
+
+  // ------------------------------------------------------- miss-table checks
+  localparam int FILL_READY_WINDOW = 12;
+
+  bit     fill_watch = 1'b0;
+  longint watch_cycle = 0;
+  longint watched_fills [$];
+  longint ready_low [$];
+
+  always @(posedge clk) begin
+    watch_cycle++;
+    if (fill_watch) begin
+      if (rdc_fill_valid) begin
+        watched_fills.push_back(watch_cycle);
+      end
+      if (!fab_req_ready) begin
+        ready_low.push_back(watch_cycle);
+      end
+    end
+  end
+
+  // A burst of misses to twelve metadata words, with the fills late, takes every miss-table
+  // entry. Every line of each word is then read with its stored tag, so that a wrong bit in any
+  // entry's data shows as a tag fail.
+  task automatic miss_table_sweep();
+    bit [LINE_W-1:0] line;
+    bit [31:0]       value;
+    int              most;
+
+    u_readreturn.set_latency(300, 400);
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      line = make_line(k % 2, 4 + k / 2, 70, 16 * (k % 4));
+      u_fabric.push(make_command(line, 1'b0, stored_tag(line), new_id()), '0, '0, 0, 0);
+    end
+    wait_fabric(1000);
+    most = 0;
+    for (int k = 0; k < 2; k++) begin
+      ring_read(REG_FSTATUS, value);
+      if (int'(value[3:0]) > most) begin
+        most = int'(value[3:0]);
+      end
+    end
+    note($sformatf("miss table: %0d entries in use after a burst of %0d misses", most, MISS_ENTRIES));
+    if (most != MISS_ENTRIES) begin
+      fail($sformatf("a burst of misses to %0d words left %0d miss-table entries in use", MISS_ENTRIES, most));
+    end
+    drain(3000);
+
+    u_readreturn.set_latency(20, 60);
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      for (int column = 0; column < 16; column++) begin
+        line = make_line(k % 2, 4 + k / 2, 70, 16 * (k % 4) + column);
+        u_fabric.push(make_command(line, 1'b0, stored_tag(line), new_id()), '0, '0, 0, 0);
+      end
+    end
+    wait_fabric(3000);
+    drain(3000);
+  endtask
+
+  // A fill waiting to be written takes a lookup slot, so fab_req_ready falls soon after each
+  // fill even while a row-hit read stream leaves every other resource free. A fill is judged
+  // only when ready was high for the cycles before it, because a REF in the stream leaves the
+  // queues behind and ready then falls for credits as well. The stream starts just after a
+  // REF on every sub-channel to keep most fills clear of that.
+  task automatic fills_in_full_stream();
+    bit [LINE_W-1:0] line;
+    int              refreshes_seen [4];
+    int              waited;
+    int              judged;
+    int              missed;
+    int              lows;
+    int              earlier;
+
+    u_readreturn.set_latency(20, 60);
+    void'(read_line(make_line(0, 14, 90, 0), 0));
+    void'(read_line(make_line(1, 15, 91, 0), 0));
+    drain(1000);
+    for (int s = 0; s < 4; s++) begin
+      refreshes_seen[s] = refresh_count[s];
+    end
+    waited = 0;
+    while ((refresh_count[0] == refreshes_seen[0] || refresh_count[1] == refreshes_seen[1] ||
+            refresh_count[2] == refreshes_seen[2] || refresh_count[3] == refreshes_seen[3]) &&
+           waited < timing(T_REFI) + 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (timing(T_RFC) + 20) @(negedge clk);
+
+    watched_fills.delete();
+    ready_low.delete();
+    fill_watch = 1'b1;
+    for (int i = 0; i < 500; i++) begin
+      line = (i % 2 == 0) ? make_line(0, 14, 90, (i / 2) % 16) : make_line(1, 15, 91, (i / 2) % 16);
+      if (i % 80 == 60 && i < 300) begin
+        line = make_line(i % 2, (i % 2 == 0) ? 14 : 15, (i % 2 == 0) ? 90 : 91, 16 * (1 + (i / 80) % 3) + 5);
+      end
+      u_fabric.push(make_command(line, 1'b0, stored_tag(line), new_id()), '0, '0, 0, 0);
+    end
+    wait_fabric(3000);
+    fill_watch = 1'b0;
+    drain(2000);
+
+    judged = 0;
+    missed = 0;
+    foreach (watched_fills[k]) begin
+      lows    = 0;
+      earlier = 0;
+      foreach (ready_low[j]) begin
+        if (ready_low[j] > watched_fills[k] && ready_low[j] <= watched_fills[k] + FILL_READY_WINDOW) begin
+          lows++;
+        end
+        if (ready_low[j] > watched_fills[k] - 2 * FILL_READY_WINDOW && ready_low[j] <= watched_fills[k]) begin
+          earlier++;
+        end
+      end
+      if (earlier == 0 && watched_fills[k] > 2 * FILL_READY_WINDOW) begin
+        judged++;
+        if (lows == 0) begin
+          missed++;
+        end
+      end
+    end
+    note($sformatf("%0d fills in a row-hit stream, %0d judged, %0d cycles with fab_req_ready low, %0d fills without",
+                   watched_fills.size(), judged, ready_low.size(), missed));
+    if (judged == 0) begin
+      fail("no fill arrived in the row-hit read stream while fab_req_ready was steadily high");
+    end else if (missed > 0) begin
+      fail($sformatf("%0d fills in a row-hit stream with fab_req_ready high for %0d cycles after them", missed,
+                     FILL_READY_WINDOW));
+    end
   endtask
 
   // --------------------------------------------------------------------- fsp
@@ -1083,7 +1255,7 @@ module mcs_tb;
 
     // one partition at a time
     for (int s = 0; s < 4; s++) begin
-      ring_write(qsched_register(s, T_RTP), 20 + s);
+      write_own_timing(s, T_RTP, 20 + s);
     end
     ring_write(REG_FSTATUS, 'h5A);
     for (int s = 0; s < 4; s++) begin
@@ -1182,6 +1354,10 @@ module mcs_tb;
     random_traffic(100, 50, 3, 8, 4);
     wait_fabric(4000);
     drain(3000);
+
+    check_register(REG_BIST_CYCLES, 'hFFFF, BIST_RUN_CYCLES, "length of the clean BIST run");
+    bist_start_with_fill_due();
+    bist_late_fault();
   endtask
 
   task automatic test_bist_fault();
@@ -1226,6 +1402,103 @@ module mcs_tb;
 
     mcs_sram_fault_pkg::fault_partition = "";
     mcs_sram_fault_pkg::fault_macro     = "";
+  endtask
+
+  // ------------------------------------------------------- BIST edge cases
+  // A run of the front end's March C- is 20 x 256 cycles, and BIST_CYCLES adds the start pulse
+  // and the end of the last compare.
+  localparam int BIST_RUN_CYCLES = 5126;
+  localparam int LATE_FAULT_AT   = 4600;
+
+  // A metadata read issued just before a test freeze keeps its miss-table entry in use, and a
+  // fill that arrives while BIST_MODE is set stays in that entry. BIST_START is refused until
+  // BIST_MODE has been cleared once and the fill written.
+  task automatic bist_start_with_fill_due();
+    longint reports;
+    longint waited;
+    longint mode_set;
+
+    u_readreturn.hold_next = 1'b1;
+    reports = metadata_reports;
+    void'(read_line(make_line(1, 14, 93, 37), 0));
+    waited = 0;
+    while (metadata_reports == reports && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (metadata_reports == reports) begin
+      fail("no metadata read for a line missed after BIST");
+      return;
+    end
+
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    poll_status(STATUS_TEST_FROZEN, STATUS_TEST_FROZEN, 3000, "test freeze with a fill due");
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE | CTRL_BIST_MODE);
+    mode_set = cycle;
+    if (u_readreturn.held_sent >= 0 && u_readreturn.held_sent <= mode_set) begin
+      fail($sformatf("bench: the held fill went out at cycle %0d, before BIST_MODE was set at %0d",
+                     u_readreturn.held_sent, mode_set));
+    end
+
+    // fill still due
+    check_register(REG_FSTATUS, 'hF, 1, "miss-table entries in use with a fill due");
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    check_register(REG_STATUS, STATUS_BIST_REFUSED | STATUS_BIST_BUSY, STATUS_BIST_REFUSED,
+                   "BIST start with a fill due");
+    ring_write(REG_STATUS, STATUS_BIST_REFUSED);
+
+    // fill held in its entry
+    waited = 0;
+    while (u_readreturn.held_sent < 0 && waited < FILL_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (8) @(negedge clk);
+    check_register(REG_FSTATUS, 'hF, 1, "miss-table entries in use with a fill held under BIST_MODE");
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    check_register(REG_STATUS, STATUS_BIST_REFUSED | STATUS_BIST_BUSY, STATUS_BIST_REFUSED,
+                   "BIST start with a fill held under BIST_MODE");
+    ring_write(REG_STATUS, STATUS_BIST_REFUSED);
+
+    // fill written once BIST_MODE clears
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    check_register(REG_FSTATUS, 'hF, 0, "miss-table entries in use after BIST_MODE cleared");
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE | CTRL_BIST_MODE);
+  endtask
+
+  // A bit of the 256x64 that sticks only after its last write of the run is seen by the final
+  // read of the last address alone, the last compare of the run, and must still be reported.
+  task automatic bist_late_fault();
+    longint started;
+
+    ring_write(REG_COMMAND, COMMAND_BIST_START);
+    started = cycle;
+    check_register(REG_STATUS, STATUS_BIST_BUSY | STATUS_BIST_REFUSED, STATUS_BIST_BUSY, "BIST start after the fill");
+    while (cycle < started + LATE_FAULT_AT) begin
+      @(negedge clk);
+    end
+    mcs_sram_fault_pkg::fault_partition = "u_frontend";
+    mcs_sram_fault_pkg::fault_macro     = "u_meta_data_ram";
+    mcs_sram_fault_pkg::fault_bit       = 0;
+    mcs_sram_fault_pkg::fault_address   = 255;
+    poll_status(STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_DONE, 3000, "BIST run with a late fault");
+    mcs_sram_fault_pkg::fault_partition = "";
+    mcs_sram_fault_pkg::fault_macro     = "";
+    mcs_sram_fault_pkg::fault_address   = -1;
+    mcs_tb_model_pkg::cache_cleared();
+    check_register(REG_BIST_RESULT, 'h3FF, 'h1, "stuck bit at the last read of the run");
+    check_register(REG_BIST_CYCLES, 'hFFFF, BIST_RUN_CYCLES, "length of a BIST run with a late fault");
+
+    // release and traffic
+    ring_write(REG_CTRL, CTRL_START | CTRL_TEST_FREEZE);
+    ring_write(REG_CTRL, CTRL_START);
+    poll_status(STATUS_RELEASED, STATUS_RELEASED, 3000, "release after the second BIST run");
+    for (int k = 0; k < 4; k++) begin
+      void'(read_line(make_line(k % 2, 14, 93, 16 * k + 3), 0));
+    end
+    random_traffic(60, 50, 3, 8, 4);
+    wait_fabric(3000);
+    drain(3000);
   endtask
 
   // ----------------------------------------------------------------- refresh
@@ -1317,6 +1590,89 @@ module mcs_tb;
     end
   endfunction
 
+  // A PRE may close the guarded sector's row before its column command only for a REF that
+  // follows before that command. The check starts once the sector is surely guarded and the
+  // held-back set has followed it.
+  function automatic void check_guarded_bank(input int id, input string what);
+    int                        request;
+    int                        open_row;
+    int                        activates;
+    longint                    guarded_by;
+    mcs_tb_model_pkg::sector_t sector;
+    row_command_t              command;
+
+    request = mcs_tb_model_pkg::request_by_id[id];
+    for (int s = 0; s < 2; s++) begin
+      sector = mcs_tb_model_pkg::sectors[2 * request + s];
+      if (sector.issued < 0) begin
+        continue;
+      end
+      guarded_by = sector.accepted + mcs_tb_model_pkg::fastest_issue + aging_bound() + SEARCH + HOLD_LAG + SLOT;
+      open_row   = -1;
+      activates  = 0;
+      foreach (row_commands[sector.subchannel][k]) begin
+        command = row_commands[sector.subchannel][k];
+        if (command.moment >= sector.issued) begin
+          break;
+        end
+        if (command.code == int'(CMD_ACT) && command.bank == sector.bank) begin
+          open_row = command.row;
+          if (command.moment >= sector.accepted && command.row == sector.row) begin
+            activates++;
+          end
+        end else if ((command.code == int'(CMD_PRE) && command.bank == sector.bank) ||
+                     command.code == int'(CMD_PREA)) begin
+          if (open_row == sector.row && command.moment >= guarded_by &&
+              refreshes_between(sector.subchannel, command.moment, sector.issued) == 0) begin
+            fail($sformatf("%s on sub-channel %0d: PRE of bank %0d at cycle %0d closed its row while it waited", what,
+                           sector.subchannel, sector.bank, command.moment));
+          end
+          open_row = -1;
+        end else if (command.code == int'(CMD_REF)) begin
+          open_row = -1;
+        end
+      end
+      note($sformatf("%s on sub-channel %0d: its row opened %0d times before its column command", what,
+                     sector.subchannel, activates));
+    end
+  endfunction
+
+  // A read to bank 4 waits behind row hits to another row of that bank until it is guarded, and
+  // writes to bank 5 behind it then fill its waits. A write in the lag after its ACT delays its RD
+  // by tWTR, and in that time a PRE of bank 4 for the other row is legal, so only the held-back
+  // set keeps the row open.
+  task automatic guarded_at_minimum_ras();
+    int guarded;
+
+    for (int k = 0; k < TIMINGS; k++) begin
+      write_timing(k, SET_GUARD[k], 1'b0);
+    end
+    frequency_switch(4000);
+
+    // metadata, and bank 4 left open on row 13
+    void'(read_line(make_line(0, 4, 10, 0), 0));
+    void'(read_line(make_line(0, 5, 20, 0), 0));
+    drain(1500);
+    void'(read_line(make_line(0, 4, 13, 0), 0));
+    drain(1500);
+
+    for (int i = 0; i < 20; i++) begin
+      void'(read_line(make_line(0, 4, 13, 1 + i % 15), 0));
+    end
+    guarded = read_line(make_line(0, 4, 10, 5), 0);
+    for (int i = 0; i < 160; i++) begin
+      void'(read_line(make_line(0, 4, 13, 1 + i % 15), 0));
+      if (i >= 60 && i < 120 && i % 2 == 0) begin
+        void'(write_line(make_line(0, 5, 20, 1 + i % 15), 0, 0));
+      end
+    end
+    wait_fabric(4000);
+    drain(3000);
+    check_starved(guarded, timing(T_RTP) + timing(T_RP) + HOLD_LAG + timing(T_WTR) + 2 * SLOT, 1'b1,
+                  "guarded read at tRAS 6");
+    check_guarded_bank(guarded, "guarded read at tRAS 6");
+  endtask
+
   task automatic test_refresh();
     longint switched;
     int     period;
@@ -1326,7 +1682,7 @@ module mcs_tb;
     int     follower;
     int     refreshes_seen [4];
 
-    watchdog_limit = 30000;
+    watchdog_limit = 55000;
     start_block(1'b0, profile_refresh);
     wait_release(3000);
     u_readreturn.set_latency(20, 60);
@@ -1427,6 +1783,249 @@ module mcs_tb;
     random_traffic(100, 40, 3, 8, 4);
     wait_fabric(3000);
     drain(3000);
+
+    guarded_at_minimum_ras();
+    refresh_drop();
+  endtask
+
+  // ------------------------------------------------------------ refresh drop
+  // The PHY holds a switch's handshake for 11.5 intervals of sub-channel 1. Each queue scheduler
+  // has its own tREFI, chosen so that 8, 11, 9 and 10 expiries fall inside the hold, and every
+  // backlog reaches eight. The expiries are placed from each sub-channel's REF commands, which
+  // follow them closely on an idle queue, and both ends of the hold lie at least DROP_MARGIN
+  // cycles from an expiry, so every lost count is exact. +expect_drop_on=N swaps the expected
+  // losses of sub-channels 1 and N, as a bad input.
+  localparam int DROP_REFERENCE = 1;
+  localparam int DROP_HELD      = 11;
+  localparam int DROP_MARGIN    = 150;
+  localparam int DROP_SETTLE    = 5;
+  localparam int DROP_INTERVAL [4] = '{1060, 800, 970, 920};
+  localparam int DROP_LOST     [4] = '{0, 3, 1, 2};
+
+  function automatic longint last_refresh_at(input int subchannel);
+    for (int k = row_commands[subchannel].size() - 1; k >= 0; k--) begin
+      if (row_commands[subchannel][k].code == int'(CMD_REF)) begin
+        return row_commands[subchannel][k].moment;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint refresh_before(input int subchannel, input longint moment);
+    for (int k = row_commands[subchannel].size() - 1; k >= 0; k--) begin
+      if (row_commands[subchannel][k].code == int'(CMD_REF) && row_commands[subchannel][k].moment < moment) begin
+        return row_commands[subchannel][k].moment;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint first_prea_after(input int subchannel, input longint from);
+    foreach (row_commands[subchannel][k]) begin
+      if (row_commands[subchannel][k].moment >= from && row_commands[subchannel][k].code == int'(CMD_PREA)) begin
+        return row_commands[subchannel][k].moment;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_dropped(input bit [3:0] dropped, input string what);
+    for (int s = 0; s < 4; s++) begin
+      check_register(qsched_register(s, QREG_QSTATUS), QSTATUS_REFRESH_DROPPED,
+                     dropped[s] ? QSTATUS_REFRESH_DROPPED : 0,
+                     $sformatf("QSTATUS.REFRESH_DROPPED of sub-channel %0d %s", s, what));
+    end
+  endtask
+
+  // more than eight expiries since the hold began
+  function automatic bit [3:0] dropped_by(input longint refreshed [4], input longint precharged [4],
+                                          input longint moment);
+    int owed;
+    for (int s = 0; s < 4; s++) begin
+      owed = 0;
+      for (int k = 1; refreshed[s] + longint'(k) * DROP_INTERVAL[s] < moment; k++) begin
+        if (refreshed[s] + longint'(k) * DROP_INTERVAL[s] > precharged[s]) begin
+          owed++;
+        end
+      end
+      dropped_by[s] = (owed > 8);
+    end
+  endfunction
+
+  // Starts released with the queues drained.
+  task automatic refresh_drop();
+    int       expected_on;
+    int       lost [4];
+    int       seen;
+    int       waited;
+    int       interval_before;
+    int       expiries [4];
+    bit [3:0] dropping;
+    bit [3:0] dropped_at_check;
+    longint   refreshed [4];
+    longint   precharged [4];
+    longint   checked_from;
+    longint   released;
+    longint   expiry;
+
+    expected_on = DROP_REFERENCE;
+    void'($value$plusargs("expect_drop_on=%d", expected_on));
+    lost = DROP_LOST;
+    lost[DROP_REFERENCE] = DROP_LOST[expected_on];
+    lost[expected_on]    = DROP_LOST[DROP_REFERENCE];
+    for (int s = 0; s < 4; s++) begin
+      dropping[s] = (lost[s] > 0);
+    end
+    check_dropped(4'b0000, "before the drop");
+
+    // own interval in every queue scheduler, in both sets
+    interval_before = own_timing(DROP_REFERENCE, T_REFI);
+    for (int set = 0; set < 2; set++) begin
+      write_timing(T_RFC, 40, 1'b0);
+      for (int s = 0; s < 4; s++) begin
+        write_own_timing(s, T_REFI, DROP_INTERVAL[s]);
+      end
+      if (set == 0) begin
+        frequency_switch(4000);
+      end
+    end
+
+    // The intervals that ran at the switch keep their length, and each sub-channel's phase is
+    // taken from two REF commands one own interval apart.
+    seen   = refresh_count[DROP_REFERENCE];
+    waited = 0;
+    while (refresh_count[DROP_REFERENCE] < seen + DROP_SETTLE && waited < interval_before + 7 * DROP_INTERVAL[1]) begin
+      @(negedge clk);
+      waited++;
+    end
+    refreshed[DROP_REFERENCE] = last_refresh_at(DROP_REFERENCE);
+    if (refresh_count[DROP_REFERENCE] < seen + DROP_SETTLE ||
+        cycle - refreshed[DROP_REFERENCE] > DROP_INTERVAL[DROP_REFERENCE] / 8) begin
+      fail($sformatf("sub-channel %0d: no REF at the short interval after the switch", DROP_REFERENCE));
+      return;
+    end
+
+    // switch a quarter interval after a REF of the reference
+    repeat (DROP_INTERVAL[DROP_REFERENCE] / 4) @(negedge clk);
+    for (int s = 0; s < 4; s++) begin
+      refreshed[s] = last_refresh_at(s);
+      if (refreshed[s] - refresh_before(s, refreshed[s]) != DROP_INTERVAL[s]) begin
+        fail($sformatf("sub-channel %0d: REF at %0d and %0d, not %0d apart", s, refresh_before(s, refreshed[s]),
+                       refreshed[s], DROP_INTERVAL[s]));
+      end
+    end
+    phy_hold         = 1'b1;
+    refresh_gap_mode = 1'b1;
+    ring_write(REG_COMMAND, COMMAND_FSP_SWITCH);
+    waited = 0;
+    while (!handshake_busy && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int s = 0; s < 4; s++) begin
+      precharged[s] = first_prea_after(s, refreshed[DROP_REFERENCE]);
+      if (!handshake_busy || precharged[s] < 0) begin
+        fail($sformatf("sub-channel %0d: no precharge-all and handshake after the switch command", s));
+        phy_hold = 1'b0;
+        return;
+      end
+    end
+
+    // Hold past the first lost refresh of the reference, then read the flags. No refresh may be
+    // lost between the first and the last register read.
+    while (cycle < refreshed[DROP_REFERENCE] + 9 * DROP_INTERVAL[DROP_REFERENCE] + DROP_MARGIN) begin
+      @(negedge clk);
+    end
+    checked_from = cycle;
+    dropped_at_check = dropped_by(refreshed, precharged, checked_from);
+    check_dropped(dropped_at_check, "during the held handshake");
+    if (dropped_by(refreshed, precharged, cycle) != dropped_at_check) begin
+      fail($sformatf("a refresh was lost between cycles %0d and %0d, during the register reads", checked_from, cycle));
+    end
+    if (cycle > refreshed[DROP_REFERENCE] + DROP_HELD * DROP_INTERVAL[DROP_REFERENCE] +
+        DROP_INTERVAL[DROP_REFERENCE] / 2 - DROP_MARGIN) begin
+      fail("register reads overran the planned end of the handshake");
+    end
+    while (cycle < refreshed[DROP_REFERENCE] + DROP_HELD * DROP_INTERVAL[DROP_REFERENCE] +
+           DROP_INTERVAL[DROP_REFERENCE] / 2) begin
+      @(negedge clk);
+    end
+    if (cycle - handshake_began <= 8 * DROP_INTERVAL[DROP_REFERENCE]) begin
+      fail($sformatf("handshake held for %0d cycles, not more than eight tREFI", cycle - handshake_began));
+    end
+    note($sformatf("PHY releases the handshake after %0d cycles", cycle - handshake_began));
+    seen     = handshakes;
+    phy_hold = 1'b0;
+    while (handshakes == seen) begin
+      @(negedge clk);
+    end
+    wait_release(2000);
+    released = cycle;
+
+    // expected losses from the expiries inside the hold
+    for (int s = 0; s < 4; s++) begin
+      expiries[s] = 0;
+      for (int k = 1; refreshed[s] + longint'(k) * DROP_INTERVAL[s] < released + DROP_INTERVAL[s]; k++) begin
+        expiry = refreshed[s] + longint'(k) * DROP_INTERVAL[s];
+        if ((expiry > precharged[s] - DROP_MARGIN && expiry < precharged[s] + DROP_MARGIN) ||
+            (expiry > released - DROP_MARGIN && expiry < released + DROP_MARGIN)) begin
+          fail($sformatf("sub-channel %0d: expiry near cycle %0d lies within %0d cycles of an end of the hold (%0d to %0d)",
+                         s, expiry, DROP_MARGIN, precharged[s], released));
+        end
+        if (expiry > precharged[s] && expiry < released) begin
+          expiries[s]++;
+        end
+      end
+      note($sformatf("sub-channel %0d: hold from cycle %0d to %0d, %0d expiries, %0d refreshes lost expected", s,
+                     precharged[s], released, expiries[s], lost[s]));
+      if (expiries[s] != 8 + DROP_LOST[s]) begin
+        fail($sformatf("sub-channel %0d: %0d expiries in the hold, the drop needs %0d", s, expiries[s], 8 + DROP_LOST[s]));
+      end
+    end
+
+    // backlogs served half an interval after an expiry of the reference
+    repeat (DROP_INTERVAL[DROP_REFERENCE]) @(negedge clk);
+    while ((cycle - refreshed[DROP_REFERENCE]) % DROP_INTERVAL[DROP_REFERENCE] != DROP_INTERVAL[DROP_REFERENCE] / 2) begin
+      @(negedge clk);
+    end
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("sub-channel %0d: %0d refreshes lost", s, refreshes_lost[s]));
+      if (refreshes_lost[s] != lost[s]) begin
+        fail($sformatf("sub-channel %0d lost %0d refreshes, expected %0d", s, refreshes_lost[s], lost[s]));
+      end
+      if (refresh_backlog[s] != 0) begin
+        fail($sformatf("sub-channel %0d still owes %0d refreshes after the hold", s, refresh_backlog[s]));
+      end
+    end
+    refresh_gap_mode = 1'b0;
+
+    // sticky, then write one to clear
+    check_dropped(dropping, "after the handshake");
+    ring_write(REG_BROADCAST + QREG_QSTATUS, 'h0FF);
+    check_dropped(dropping, "after a write of zero to all four");
+    ring_write(qsched_register(expected_on, QREG_QSTATUS), QSTATUS_REFRESH_DROPPED);
+    dropping[expected_on] = 1'b0;
+    check_dropped(dropping, $sformatf("after a write of one to sub-channel %0d", expected_on));
+    ring_write(REG_BROADCAST + QREG_QSTATUS, QSTATUS_REFRESH_DROPPED);
+    check_dropped(4'b0000, "after a write of one to all four");
+    repeat (2 * DROP_INTERVAL[DROP_REFERENCE]) @(negedge clk);
+    check_dropped(4'b0000, "two intervals after the clear");
+
+    random_traffic(100, 40, 3, 8, 4);
+    wait_fabric(4000);
+    drain(3000);
+  endtask
+
+  // the drop alone, for runs by hand
+  task automatic test_refresh_drop();
+    watchdog_limit = 30000;
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    u_readreturn.set_latency(20, 60);
+    random_traffic(100, 40, 3, 8, 4);
+    wait_fabric(4000);
+    drain(3000);
+    refresh_drop();
   endtask
 
   // ------------------------------------------------------------------- start
@@ -1731,6 +2330,7 @@ module mcs_tb;
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
       "refresh":    test_refresh();
+      "refresh_drop": test_refresh_drop();
       "start":      test_start();
       "timing":     test_timing();
       default:      fail($sformatf("unknown test %s", test_name));

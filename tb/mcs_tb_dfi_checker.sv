@@ -39,6 +39,7 @@ module mcs_tb_dfi_checker
   longint write_due [$];
   bit     prea_needed      = 1'b0;
   bit     prea_check       = 1'b0;
+  bit     refresh_waiting  = 1'b0;
   bit     refresh_counting = 1'b0;
   int     refresh_phase    = 0;
   int     refresh_interval = 0;
@@ -78,6 +79,7 @@ module mcs_tb_dfi_checker
   function automatic void track_reset();
     if (core_in_reset && !was_in_reset) begin
       prea_needed                = 1'b1;
+      refresh_waiting            = 1'b0;
       refresh_counting           = 1'b0;
       prea_done[SUBCHANNEL]      = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
@@ -102,20 +104,32 @@ module mcs_tb_dfi_checker
     end
   endfunction
 
-  // Refresh owed count. An interval keeps the tREFI it started with, so a switch changes the
+  // Refresh owed count. The timer starts at the release after reset, which follows the end of
+  // the start handshake. An interval keeps the tREFI it started with, so a switch changes the
   // length of the next interval.
   function automatic void count_refresh();
+    if (refresh_waiting && init_done) begin
+      refresh_waiting  = 1'b0;
+      refresh_counting = 1'b1;
+      refresh_interval = programmed(T_REFI);
+      refresh_phase    = 0;
+    end
     if (!refresh_counting) begin
       return;
     end
     refresh_phase++;
     if (refresh_phase >= refresh_interval) begin
       refresh_phase    = 0;
-      refresh_interval = timing(T_REFI);
+      refresh_interval = programmed(T_REFI);
       refresh_owed++;
-      if (refresh_owed > 8) begin
+      if (refresh_owed > 8 && refresh_gap_mode) begin
+        refresh_owed = 8;
+        refreshes_lost[SUBCHANNEL]++;
+        note($sformatf("sub-channel %0d: refresh lost, %0d so far", SUBCHANNEL, refreshes_lost[SUBCHANNEL]));
+      end else if (refresh_owed > 8) begin
         fail($sformatf("sub-channel %0d owes %0d refreshes", SUBCHANNEL, refresh_owed));
       end
+      refresh_backlog[SUBCHANNEL] = refresh_owed;
     end
   endfunction
 
@@ -158,8 +172,8 @@ module mcs_tb_dfi_checker
     if (now - last_command < 2) begin
       fail($sformatf("%s: two commands within two cycles", where));
     end
-    if (now - last_refresh < timing(T_RFC)) begin
-      fail($sformatf("%s: command %0d cycles after REF, tRFC %0d", where, now - last_refresh, timing(T_RFC)));
+    if (now - last_refresh < programmed(T_RFC)) begin
+      fail($sformatf("%s: command %0d cycles after REF, tRFC %0d", where, now - last_refresh, programmed(T_RFC)));
     end
     if (after_refresh) begin
       record(RULE_RFC, now - last_refresh);
@@ -174,8 +188,8 @@ module mcs_tb_dfi_checker
         if (bank_open[bank]) begin
           fail($sformatf("%s: ACT to an open bank", where));
         end
-        if (now - last_precharge[bank] < timing(T_RP)) begin
-          fail($sformatf("%s: ACT %0d cycles after PRE, tRP %0d", where, now - last_precharge[bank], timing(T_RP)));
+        if (now - last_precharge[bank] < programmed(T_RP)) begin
+          fail($sformatf("%s: ACT %0d cycles after PRE, tRP %0d", where, now - last_precharge[bank], programmed(T_RP)));
         end
         record(RULE_RP, now - last_precharge[bank]);
         if (activates.size() > 0) begin
@@ -184,13 +198,13 @@ module mcs_tb_dfi_checker
         if (activates.size() >= 4) begin
           record(RULE_FAW, now - activates[activates.size() - 4]);
         end
-        if (activates.size() > 0 && now - activates[activates.size() - 1] < timing(T_RRD)) begin
+        if (activates.size() > 0 && now - activates[activates.size() - 1] < programmed(T_RRD)) begin
           fail($sformatf("%s: ACT %0d cycles after ACT, tRRD %0d", where, now - activates[activates.size() - 1],
-                         timing(T_RRD)));
+                         programmed(T_RRD)));
         end
-        if (activates.size() >= 4 && now - activates[activates.size() - 4] < timing(T_FAW)) begin
+        if (activates.size() >= 4 && now - activates[activates.size() - 4] < programmed(T_FAW)) begin
           fail($sformatf("%s: fifth ACT within %0d cycles, tFAW %0d", where, now - activates[activates.size() - 4],
-                         timing(T_FAW)));
+                         programmed(T_FAW)));
         end
         activates.push_back(now);
         if (activates.size() > 4) begin
@@ -203,9 +217,9 @@ module mcs_tb_dfi_checker
       CMD_WR: begin
         if (!bank_open[bank]) begin
           fail($sformatf("%s: column command to a closed bank", where));
-        end else if (now - last_activate[bank] < timing(T_RCD)) begin
+        end else if (now - last_activate[bank] < programmed(T_RCD)) begin
           fail($sformatf("%s: column command %0d cycles after ACT, tRCD %0d", where, now - last_activate[bank],
-                         timing(T_RCD)));
+                         programmed(T_RCD)));
         end
         record(RULE_RCD, now - last_activate[bank]);
         if (command_type == CMD_RD) begin
@@ -214,18 +228,19 @@ module mcs_tb_dfi_checker
           record(column_was_write ? RULE_CCD_WRITE : RULE_RTW, now - last_column);
         end
         column_was_write = command_type == CMD_WR;
-        if (now - last_column < timing(T_CCD)) begin
-          fail($sformatf("%s: column commands %0d cycles apart, tCCD %0d", where, now - last_column, timing(T_CCD)));
+        if (now - last_column < programmed(T_CCD)) begin
+          fail($sformatf("%s: column commands %0d cycles apart, tCCD %0d", where, now - last_column,
+                         programmed(T_CCD)));
         end
         if (command_type == CMD_RD) begin
-          if (now - last_write_any < timing(T_WTR)) begin
-            fail($sformatf("%s: RD %0d cycles after WR, tWTR %0d", where, now - last_write_any, timing(T_WTR)));
+          if (now - last_write_any < programmed(T_WTR)) begin
+            fail($sformatf("%s: RD %0d cycles after WR, tWTR %0d", where, now - last_write_any, programmed(T_WTR)));
           end
           last_read[bank] = now;
           last_read_any   = now;
         end else begin
-          if (now - last_read_any < timing(T_RTW)) begin
-            fail($sformatf("%s: WR %0d cycles after RD, tRTW %0d", where, now - last_read_any, timing(T_RTW)));
+          if (now - last_read_any < programmed(T_RTW)) begin
+            fail($sformatf("%s: WR %0d cycles after RD, tRTW %0d", where, now - last_read_any, programmed(T_RTW)));
           end
           last_write[bank] = now;
           last_write_any   = now;
@@ -255,10 +270,9 @@ module mcs_tb_dfi_checker
           prea_needed           = 1'b0;
           prea_check            = 1'b1;
           prea_done[SUBCHANNEL] = 1'b1;
-          refresh_counting      = 1'b1;
-          refresh_interval      = timing(T_REFI);
-          refresh_phase         = 0;
+          refresh_waiting       = 1'b1;
           refresh_owed          = 0;
+          refresh_backlog[SUBCHANNEL] = 0;
         end
       end
       CMD_REF: begin
@@ -274,14 +288,15 @@ module mcs_tb_dfi_checker
           if (bank_open[b]) begin
             fail($sformatf("sub-channel %0d: REF with bank %0d open", SUBCHANNEL, b));
           end
-          if (now - last_precharge[b] < timing(T_RP)) begin
+          if (now - last_precharge[b] < programmed(T_RP)) begin
             fail($sformatf("sub-channel %0d: REF %0d cycles after PRE of bank %0d, tRP %0d", SUBCHANNEL,
-                           now - last_precharge[b], b, timing(T_RP)));
+                           now - last_precharge[b], b, programmed(T_RP)));
           end
         end
         last_refresh  = now;
         after_refresh = 1'b1;
         refresh_owed--;
+        refresh_backlog[SUBCHANNEL] = refresh_owed;
         if (refresh_owed < -8) begin
           fail($sformatf("sub-channel %0d: REF pulled in more than eight intervals ahead", SUBCHANNEL));
         end
@@ -297,14 +312,14 @@ module mcs_tb_dfi_checker
   function automatic void check_precharge(input int bank, input longint now);
     string where;
     where = $sformatf("sub-channel %0d bank %0d", SUBCHANNEL, bank);
-    if (now - last_activate[bank] < timing(T_RAS)) begin
-      fail($sformatf("%s: PRE %0d cycles after ACT, tRAS %0d", where, now - last_activate[bank], timing(T_RAS)));
+    if (now - last_activate[bank] < programmed(T_RAS)) begin
+      fail($sformatf("%s: PRE %0d cycles after ACT, tRAS %0d", where, now - last_activate[bank], programmed(T_RAS)));
     end
-    if (now - last_write[bank] < timing(T_WR)) begin
-      fail($sformatf("%s: PRE %0d cycles after WR, tWR %0d", where, now - last_write[bank], timing(T_WR)));
+    if (now - last_write[bank] < programmed(T_WR)) begin
+      fail($sformatf("%s: PRE %0d cycles after WR, tWR %0d", where, now - last_write[bank], programmed(T_WR)));
     end
-    if (now - last_read[bank] < timing(T_RTP)) begin
-      fail($sformatf("%s: PRE %0d cycles after RD, tRTP %0d", where, now - last_read[bank], timing(T_RTP)));
+    if (now - last_read[bank] < programmed(T_RTP)) begin
+      fail($sformatf("%s: PRE %0d cycles after RD, tRTP %0d", where, now - last_read[bank], programmed(T_RTP)));
     end
     record(RULE_RAS, now - last_activate[bank]);
     if (last_write[bank] > last_activate[bank]) begin
@@ -313,6 +328,11 @@ module mcs_tb_dfi_checker
     if (last_read[bank] > last_activate[bank]) begin
       record(RULE_RTP, now - last_read[bank]);
     end
+  endfunction
+
+  // own timing set
+  function automatic int programmed(input int k);
+    return own_timing(SUBCHANNEL, k);
   endfunction
 
   // ---------------------------------------------------------- tightest gaps

@@ -221,11 +221,12 @@ module mcs_tb_phy
             count--;
           end
         end
+        // phy_hold keeps dfi_init_complete low for as long as a run needs
         PHY_SWITCH: begin
-          if (count == 0) begin
+          if (count == 0 && !phy_hold) begin
             dfi_init_complete <= 1'b1;
             state = PHY_FINISH;
-          end else begin
+          end else if (count > 0) begin
             count--;
           end
         end

@@ -202,20 +202,37 @@ package mcs_tb_pkg;
   endfunction
 
   // ------------------------------------------------------------ timing sets
+  // timing_set holds the values written to all four queue schedulers, and own_set each
+  // one's copy, which a write to a single partition changes alone.
   int timing_set [2][TIMINGS];
+  int own_set [4][2][TIMINGS];
   int active_set = 0;
 
   function automatic void reset_timing();
-    for (int s = 0; s < 2; s++) begin
+    for (int set = 0; set < 2; set++) begin
       for (int k = 0; k < TIMINGS; k++) begin
-        timing_set[s][k] = TIMING_RESET[k];
+        timing_set[set][k] = TIMING_RESET[k];
+        for (int s = 0; s < 4; s++) begin
+          own_set[s][set][k] = TIMING_RESET[k];
+        end
       end
     end
     active_set = 0;
   endfunction
 
+  function automatic void set_timing(input int set, input int k, input int value);
+    timing_set[set][k] = value;
+    for (int s = 0; s < 4; s++) begin
+      own_set[s][set][k] = value;
+    end
+  endfunction
+
   function automatic int timing(input int k);
     return timing_set[active_set][k];
+  endfunction
+
+  function automatic int own_timing(input int subchannel, input int k);
+    return own_set[subchannel][active_set][k];
   endfunction
 
   // ---------------------------------------------------------- reset and mode
@@ -246,8 +263,17 @@ package mcs_tb_pkg;
   int     phy_switch_delay = 24;
   longint cut_answered     = LONG_AGO;
   longint handshake_began  = LONG_AGO;
+  bit     phy_hold         = 1'b0;
   longint write_commands [4][$];
   longint rd_location [longint];
+
+  // ------------------------------------------------------------ refresh gap
+  // The DFI checker fails a sub-channel that owes more than eight refreshes. A run that
+  // provokes a refresh drop sets refresh_gap_mode, and the checker then counts each refresh
+  // beyond eight as lost and keeps the backlog at eight.
+  bit refresh_gap_mode    = 1'b0;
+  int refreshes_lost [4]  = '{default: 0};
+  int refresh_backlog [4] = '{default: 0};
 
   // ------------------------------------------------------------ tightest gaps
   // spacing rules that the DFI checker measures

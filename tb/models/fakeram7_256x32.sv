@@ -19,7 +19,7 @@ module fakeram7_256x32 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
-      if (mcs_sram_fault_pkg::selected($sformatf("%m"))) begin
+      if (mcs_sram_fault_pkg::hits($sformatf("%m"), int'(addr_in))) begin
         rd_out[mcs_sram_fault_pkg::fault_bit] <= 1'b0;
       end
     end

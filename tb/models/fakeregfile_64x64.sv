@@ -25,7 +25,7 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
-      if (mcs_sram_fault_pkg::selected($sformatf("%m"))) begin
+      if (mcs_sram_fault_pkg::hits($sformatf("%m"), int'(raddr_in))) begin
         rdata_out[mcs_sram_fault_pkg::fault_bit] <= 1'b0;
       end
     end

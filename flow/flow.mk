@@ -78,9 +78,25 @@ flow-route: flow-grt
 	$(STAGE) route --after grt --orfs-stage route --outputs $(LEVEL_RESULTS)/5_route.odb -- \
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The queue scheduler's routed database gets threshold-voltage swaps on its
+# extracted parasitics, for setup and for pins near the slew limit (run 15
+# ended at -5.9 ps of setup and one pin at 325 ps at SS). The routes stay,
+# and the final report and GDS are written again from it.
+ECO_SCRIPT = $(if $(filter mcs_qsched,$(LEVEL)),flow/scripts/eco_vt.tcl)
+
 flow-final: flow-route
-	$(STAGE) final --after route --orfs-stage final --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \
-	  $(ORFS) do-finish do-gds
+	$(STAGE) final --after route --orfs-stage final --files $(ECO_SCRIPT) --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \
+	  $(MAKE) --no-print-directory -f $(FLOW_MK) LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) NUM_CORES=$(NUM_CORES) flow-final-steps
+
+.PHONY: flow-final-steps
+
+flow-final-steps:
+	$(ORFS) do-finish do-gds
+ifneq ($(ECO_SCRIPT),)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco
+	grep -q "FLW-0992" $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/6_eco.log
+	$(ORFS) do-6_report do-gds
+endif
 
 flow-all: flow-final
 

@@ -67,5 +67,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# ---------------------------------------------------------------- supply pins
+# The buffers that split long nets at global routing are dont_touch, which
+# global_connect skips, so their supply pins were left on no net.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 utl::info FLW 992 "eco_vt.tcl: $swapped drivers swapped for slew, 6_1_fill.odb written again"

@@ -256,7 +256,8 @@ specification, and table 1 gives the test or run that covers it.
        repair, and the placed top is about 700 x 129.6 um, 5.4 to 1.
      - Accepted as about 5 to 1. The outline is measured again at every
        placement of the top. The north strip grew to 24 um for routing, which
-       brings the die to 700.24 x 135.6 um, 5.2 to 1.
+       brings the die to 700.24 x 135.6 um, 5.16 to 1, within about 5 to 1
+       (specification, section 7.1).
      - runs r06, r11.
    * - C6
      - minor

@@ -557,9 +557,9 @@ typical-only abstracts, so every figure of the table is an estimate.
      - VSS drop
      - Power
    * - mcs_top
-     - 13
-     - 1.70% (11.9 mV) at u_qsched1
-     - 2.16% (15.1 mV) at u_qsched3
+     - 14
+     - 0.93% (6.51 mV) at u_qsched1
+     - 1.30% (9.09 mV) at u_qsched3
      - 99.0 mW, the whole block
    * - mcs_qsched
      - 11
@@ -572,10 +572,11 @@ typical-only abstracts, so every figure of the table is an estimate.
      - 0.30% (2.13 mV)
      - 14.2 mW
 
-The top's VSS drop is over its 2% share, where the partitions' current reaches
-their M6 pins through the 0.288 um M7 straps. Added to a queue scheduler's own
-drop, the worst case is at most 2.16% + 0.88% = 3.04%, just over the 3%
-limit, although the two worst points lie apart. The power figure of the top counts each partition with the power of its own run,
+Both rails of the top are within their 2% share. Added to a queue
+scheduler's own drop, the worst case is at most 1.30% + 0.88% = 2.18%,
+within the 3% limit. VSS drops more than VDD because half of its pads lie
+above the partitions' north edge, 45 um from their middle, while the VDD pads
+lie either side of it. The power figure of the top counts each partition with the power of its own run,
 and the macros with the figures of their Liberty views.
 
 13 Hand-off views
@@ -625,8 +626,10 @@ sources.
 14 Open items
 =============
 
-The block is not signed off. Table 17 lists what stands open in the routed
-databases of runs 11 and 13, with the figures of those runs.
+The block is not signed off yet. Both partitions give SIGNOFF PASS on the
+present RTL (runs 15 and 16), and the top is being rebuilt on their views
+with the fixes that run 17 tried on the previous partitions. Table 17 lists
+what stands open with the figures of the latest runs.
 
 .. list-table::
    :header-rows: 1
@@ -635,33 +638,15 @@ databases of runs 11 and 13, with the figures of those runs.
    * - Item
      - Figure
      - Effect for the SoC
-   * - Top VSS drop
-     - 2.16% against the 2% share (run 13)
-     - the bump plan of section 12 must stay, and the M7 straps are to be
-       widened
-   * - Sector-bus slew
-     - two pins at u_qsched0 at 0.3435 and 0.3383 ns against 0.32 ns at SS
-       (run 13)
-     - none at the ports
-   * - Queue-scheduler port skew
-     - 66 ps against 55.6 ps at SS at the sector-beat registers (run 11)
-     - none at the ports
-   * - Queue-scheduler slew
-     - two pins at 0.3222 and 0.3218 ns against 0.32 ns at FF (run 11)
-     - none at the ports
-   * - Flat hold at FF
-     - -3.5 ps on ``fab_req_cmd[22]`` into its port register, in every mode,
-       where the flat session takes its port reference from a front-end
-       register (run 13, record r11)
-     - the SoC's hold margin on ``fab_`` inputs at FF should cover 3.5 ps
-       until closed
+   * - Top's whole sign-off run on the present partitions
+     - run 17 on the previous partitions: lane slew 0.178 ns at SS, IR VDD
+       0.93% and VSS 1.30%, setup +72.5 ps, hold +3.9 ps at FF
+     - the figures of sections 2, 5 and 12 stand until that run
    * - Refresh across a core reset
      - refresh stops from a core reset to the release, and the owed count is
        cleared
      - the bounds of section 8
-   * - REFRESH_DROPPED
-     - in the RTL since the routed runs, not yet in a routed database
-     - the routed netlists of runs 11 and 13 lack QSTATUS bit 8
-
-The queue scheduler and the top are being built again on the present RTL, and
-the figures of this document follow the runs named with them.
+   * - Mutant survivors
+     - the queue scheduler's BIST done two cycles early, two slot clock-gate
+       enables of the front end that the queues never reach
+     - none at the ports

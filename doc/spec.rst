@@ -1087,6 +1087,21 @@ and joined to the register tree afterwards. A separate macro tree would clock
 them early against their flops. ``ring_clk`` enters at the west edge and clocks
 only the ring node.
 
+Inside a partition the tree builder clusters registers in leaves of up to 20
+within 30 um, and the clock gates in groups of up to four within 25 um. Its
+tree is balanced as built, and no repeater is added to a clock net afterwards,
+because repeaters added after balancing set the queue scheduler's port
+registers up to 66 ps from their mean arrival (run 11, record r12). With
+these settings the port registers of the queue scheduler lie within 45 ps of
+the mean at SS, and those of the front end within 18 ps (runs 15 and 16).
+
+Two steps follow routing. At global routing, a net whose far loads come
+within 5% of the 320 ps slew limit gets a buffer in front of the far half of
+its loads. After detailed routing, the queue scheduler's final stage swaps
+cells on paths with less than 10 ps of setup slack, and the drivers of pins
+over 310 ps of slew, to the SLVT cell of the same size on the extracted
+parasitics (record r12). The routes stay as they are.
+
 8.2 Power grid
 --------------
 

@@ -78,11 +78,13 @@ flow-route: flow-grt
 	$(STAGE) route --after grt --orfs-stage route --outputs $(LEVEL_RESULTS)/5_route.odb -- \
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The queue scheduler's routed database gets threshold-voltage swaps on its
-# extracted parasitics, for setup and for pins near the slew limit (run 15
-# ended at -5.9 ps of setup and one pin at 325 ps at SS). The routes stay,
-# and the final report and GDS are written again from it.
-ECO_SCRIPT = $(if $(filter mcs_qsched,$(LEVEL)),flow/scripts/eco_vt.tcl)
+# The routed databases of the queue scheduler and the top get
+# threshold-voltage swaps on their extracted parasitics, for setup and for
+# pins near the slew limit (run 15 ended at -5.9 ps of setup and one pin at
+# 325 ps at SS), and the split buffers of global routing their supply
+# connections. The routes stay, and the final report and GDS are written
+# again from it.
+ECO_SCRIPT = $(if $(filter mcs_qsched mcs_top,$(LEVEL)),flow/scripts/eco_vt.tcl)
 
 flow-final: flow-route
 	$(STAGE) final --after route --orfs-stage final --files $(ECO_SCRIPT) --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \

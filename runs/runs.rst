@@ -31,4 +31,8 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 11  mcs_qsched   whole sign-off, FAIL     +0.005   0.000    +0.001    0        0   14,172 um2, 51.88%           r10
 12  mcs_top      global route, 18 um      \-       \-       \-        1,668    \-  700.24 x 129.6 um            r11
 13  mcs_top      whole sign-off, FAIL     +0.111   0.000    +0.0004   0        0   700.24 x 135.6 um            r11
+14  mcs_qsched   clock tree, six trials   +0.003   \-       +0.024    \-       \-  run 11's placement           r12
+15  mcs_qsched   whole sign-off, PASS     +0.038   0.000    +0.0035   0        0   14,172 um2, 51.45%           r12
+16  mcs_frontend whole sign-off, PASS     +0.165   0.000    +0.007    0        0   8,922 um2, 53.4%             r12
+17  mcs_top      detailed route, GDS      +0.073   0.000    +0.004    0        0   700.24 x 135.6 um            r13
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

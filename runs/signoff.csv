@@ -3,34 +3,34 @@ mcs_frontend,bench_bist_cycles,5126
 mcs_frontend,bench_reads_per_kcycle,1000
 mcs_frontend,bench_steady_from_ns,1555
 mcs_frontend,bench_steady_to_ns,2666
-mcs_frontend,cell_area_um2,3636.97
+mcs_frontend,cell_area_um2,3676.07
 mcs_frontend,core_area_um2,8922.09
 mcs_frontend,die_area_um2,9340.7
 mcs_frontend,excepted_endpoints,0
 mcs_frontend,exceptions,8
-mcs_frontend,hold_slack_ns,0.005159
+mcs_frontend,hold_slack_ns,0.006519
 mcs_frontend,period_ns,1.111
-mcs_frontend,power_mw,14.2448
-mcs_frontend,setup_slack_ns,0.177563
+mcs_frontend,power_mw,14.1799
+mcs_frontend,setup_slack_ns,0.164561
 mcs_frontend,synth_cells,18554
 mcs_frontend,timed_endpoints,33596
-mcs_frontend,wire_length_um,116087
+mcs_frontend,wire_length_um,116730
 mcs_qsched,bench_bist_cycles,5126
 mcs_qsched,bench_reads_per_kcycle,1000
 mcs_qsched,bench_steady_from_ns,1555
 mcs_qsched,bench_steady_to_ns,2666
-mcs_qsched,cell_area_um2,5515.82
+mcs_qsched,cell_area_um2,5454.92
 mcs_qsched,core_area_um2,14172.3
 mcs_qsched,die_area_um2,14702.6
 mcs_qsched,excepted_endpoints,0
 mcs_qsched,exceptions,8
-mcs_qsched,hold_slack_ns,0.000582
+mcs_qsched,hold_slack_ns,0.003543
 mcs_qsched,period_ns,1.111
-mcs_qsched,power_mw,19.5111
-mcs_qsched,setup_slack_ns,0.0049
-mcs_qsched,synth_cells,34434
-mcs_qsched,timed_endpoints,38304
-mcs_qsched,wire_length_um,335274
+mcs_qsched,power_mw,19.4283
+mcs_qsched,setup_slack_ns,0.037664
+mcs_qsched,synth_cells,34363
+mcs_qsched,timed_endpoints,38316
+mcs_qsched,wire_length_um,336899
 mcs_top,bench_bist_cycles,5126
 mcs_top,bench_reads_per_kcycle,1000
 mcs_top,bench_steady_from_ns,1555

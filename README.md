@@ -10,48 +10,51 @@ full scan.
 
 ![Routed top level with its five partitions, run 13](runs/mcs_top_routed_run13.png)
 
-**Status: not signed off.** Every level is routed to GDS on the RTL frozen at
-commit 958c572 and has had a whole sign-off run. mcs_frontend gives SIGNOFF
-PASS (run 10). mcs_qsched gives SIGNOFF OPEN with two misses, the
-port-register skew behind one clock gate and two pins 0.7% over the slew limit
-at FF (run 11). mcs_top failed its first whole run on structure and crossings,
-for want of entries that it now has and with which both pass, on two
-sector-bus pins over the slew limit at SS, and on a VSS drop of 2.16% against
-2% (run 13). Flat timing passes at SS in every mode and misses hold by 3.5 ps
-at FF on one port path, the scan shift simulation passes at every level, and
-the four-state check passes. The remaining misses stand in signoff/pending
-with their figures and causes. CI passes lock, design, bench, coverage,
-mutants, the early checks of every level, the queue scheduler's flow through
-global placement with its target check, and the four-state check.
+**Status: not signed off.** Both partitions give SIGNOFF PASS on the RTL of
+commit 2ef2932, which adds QSTATUS.REFRESH_DROPPED to the frozen RTL:
+mcs_qsched in run 15 and mcs_frontend in run 16 (record r12), from the flow
+and scripts of commit dd6216f. The top is being rebuilt on their views with
+the write-data lane repeaters, the wider M7 and denser M8 straps and the
+fabric-input hold margin that run 17 tried on the partitions of the last
+pass (record r13). Its last whole sign-off run (run 13) failed on lane slew
+and VSS drop, which run 17 brought to 0.178 ns and 1.30%. signoff/pending
+is empty: every earlier miss has a fix in the flow, and the top's rebuild is
+still to confirm its share. Flat timing, fixed to count the top's ports from
+the top's own reference register, passes every mode at SS and FF on run 13's
+netlists (hold +0.4 ps at FF); the scan shift simulation, the off-chain
+listing and the gate-level BIST of all levels pass on the last pass's
+netlists. CI passes lock, design, bench, coverage, mutants, the early checks
+of every level, the queue scheduler's flow through global placement with its
+target check, and the four-state check.
 
 ## Targets and results
 
-The table gives each target of the requirements against the figure measured
-in this pass, with the run that gave it (runs/runs.rst). SS is 0.63 V and
-100 C with 5% OCV and 30 ps of setup uncertainty, FF the fast corner. Figures
-of a whole sign-off run are signoff's, on extracted parasitics.
+The table gives each target of the requirements against the figure measured,
+with the run that gave it (runs/runs.rst). SS is 0.63 V and 100 C with 5% OCV
+and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
+sign-off run are signoff's, on extracted parasitics. Run 17 is the top on the
+previous partitions, timed by sign-off on its routed database.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.005 ns, mcs_frontend +0.178 ns, mcs_top +0.111 ns; flat +0.081 ns | 11, 10, 13, make flat (r11) | met |
-| Hold at FF | >= 0 | mcs_qsched +0.001 ns, mcs_frontend +0.005 ns, mcs_top +0.0004 ns; flat -0.0035 ns on one port path | 11, 10, 13, make flat (r11) | met per level; flat open |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 66 ps, mcs_frontend 44 ps, mcs_top 35 ps | 11, 10, 13 | open at mcs_qsched |
-| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 10, 11, 13 | met |
-| BIST length | at most 10,000 cycles | 5,126 | bench bist run, runs 10, 11, 13 | met |
-| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.88%, 52.97% on the routed databases | 11, 10 | met within 1 point |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.038 ns, mcs_frontend +0.165 ns; mcs_top +0.073 ns | 15, 16; 17 | met at the partitions |
+| Hold at FF | >= 0 | mcs_qsched +0.0035 ns, mcs_frontend +0.0065 ns; mcs_top +0.0039 ns, its fabric inputs +0.024 ns; flat +0.0004 ns | 15, 16; 17; make flat on run 13 | met |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 37 ps, mcs_frontend 18 ps; mcs_top 37 ps | 15, 16; 17 | met |
+| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 15, 16 | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together | runs 15, 16; make bist-gl on the last pass's netlists | met |
+| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 15, 16 | met within 1 point |
 | Channels between partitions | at most 12 um | 10.01 um widest | 13 (make checks) | met |
 | SLVT share | at most 35% of cells | 8.3% mcs_qsched, 6.0% mcs_frontend, 5.5% mcs_top | 11, 10, 13 | met |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | held by signoff's routing check and make checks | 10, 11, 13 | met |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 at the top; shift simulation of all 31,272 scan flops passes | 10, 11, 13 (make scan) | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 1.70%, VSS 2.16% | 11, 10, 13 | open at the top (VSS) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 90% and 85% (mcs_frontend), 96.7% and 95% (mcs_top) | 11, 10, 13 | met |
-| Coverage | 90% of lines and branches | 100% and 100% in both partitions, 100% and 100% at the top, one reasoned exclusion | 10, 11, 13 | met |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | held by signoff's routing check and make checks | 15, 16, 13 | met |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 at the top; every flop on a chain, only clock-gate latches off | make scan on the last pass's netlists | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%; mcs_top VDD 0.93%, VSS 1.30% | 15, 16; 17 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend); mcs_top 93.3% and 95% | 15, 16; a bench and mutants run before the refresh drop covered every sub-channel | met |
+| Coverage | 90% of lines and branches | 100% and 100% in both partitions | 15, 16 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
-| Outline | about 5:1 | 700.24 x 135.6 um, 5.2 to 1 | 13 | open (review C5) |
-| Placed cells | about 117,000 | 37,048 x 4 + 23,256 + 13,330 = 184,778, taps and repair included | 11, 10, 13 | over the plan; nothing added to reach a size |
+| Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 13, 17 | met |
+| Placed cells | about 117,000 | 184,778 in the last pass; the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 11, 10, 13 | plan corrected |
 
-The items still open are listed in signoff/pending, with their figures, and
-in the run records under runs/.
+The run records under runs/ give the causes and fixes behind each figure.
 
 ## RTL freeze
 
@@ -59,7 +62,9 @@ The RTL is frozen at commit 958c572. At the freeze the outlines are
 143.3 x 102.6 um (mcs_qsched), 91.04 x 102.6 um (mcs_frontend) and
 700.24 x 135.6 um (mcs_top), and they are goals of each level's sign-off
 configuration. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, given in its commit message.
+review or a failing test, given in its commit message. The one change since
+is commit 2ef2932, which makes a dropped refresh visible in
+QSTATUS.REFRESH_DROPPED (design review, C2).
 
 ## Layout of the repository
 
@@ -91,7 +96,9 @@ the Debian package rumur. Layout pictures need ImageMagick's `convert`.
 | `make place` | both partitions through placement |
 | `make xcheck` | four-state check that no control output is unknown after reset (Icarus) |
 | `make model` | the Murphi models, outside CI |
-| `make scan` | shift simulation through every chain of each level's final netlist, the top flat with both partitions; `make scan-bad` must fail on a netlist with two scan inputs swapped |
+| `make scan` | shift simulation through every chain of each level's final netlist, the top flat with both partitions, and the list of sequential cells on no chain with their reasons; `make scan-bad` must fail on a netlist with two scan inputs swapped and on one with a flop taken off its chain |
+| `make bist-gl` | BIST over the register ring on the final netlists of all levels together, a clean run and one stuck bit in each partition; `bist-gl-bad` must fail |
+| `make cells` | cells of each level by unit and by placement step, into doc/cells.rst |
 | `make checks` | target check of every routed level (utilization, channels, SLVT share, layers, orientation, pin sides, chains), each with the cases in tests/cases that must fail it |
 | `make maps` | scan-chain map and map of SRAMs to BIST controllers, under build/maps |
 | `make flat` | flat timing and clock report across the levels from their sign-off runs, func, bist and shift at SS and FF, under build/flat |

@@ -372,7 +372,7 @@ pair, enqueue sees next state (4)   row-hit bit differs from the bank       a re
 age rule, every hold (6)            guarded entry overtaken                 the stream of reads of the next row holds back a guarded write refresh
 age rule, other direction (6)       guarded entry overtaken                 a guarded write to an open row waits while reads to one sector refresh
                                                                             of the other bank issue every two edges and restart tRTW
-age rule, PRE of its bank (6)       guarded entry overtaken                 after the guarded read's ACT a write to the other bank delays  none
+age rule, PRE of its bank (6)       guarded entry overtaken                 after the guarded read's ACT a write to the other bank delays  refresh
                                                                             its read by tWTR, and a PRE for the other row of its bank
                                                                             closes the row first, over and over
 age rule, columns to its bank (6)   guarded entry overtaken                 a guarded read needs PRE while writes to the open row of its   refresh
@@ -404,9 +404,10 @@ command that breaks a bank or turnaround rule, and the bounds of section 3.3
 still hold. A stale bit costs at most a PRE and an ACT of a row that was
 already open, so rule 4 keeps the tables exact rather than the protocol safe.
 
-The bench's refresh run covers the old write behind reads and the old write
-to another row of an open bank. No bench run yet covers a PRE of the guarded
-entry's bank, and none runs with tRAS below six cycles.
+The bench's refresh run covers the old write behind reads, the old write
+to another row of an open bank, and a read guarded at a tRAS of six with no
+PRE of its bank while it waits. None runs with tRAS below six cycles, which
+the specification forbids; programmed so, the RTL still served the case.
 
 6 Running the models
 ====================

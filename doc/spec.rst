@@ -1314,8 +1314,11 @@ of a handshake (section 4.1), REF outside metadata windows and handshakes
 (section 4.2), the guarded-entry age rule (section 4.3), a drain that does not
 wait for fills (section 4.4) and the ring answers across resets (section
 4.6). The three-entry run showed that the guarded entry can starve when tRAS
-is below six cycles, so tRAS must be programmed to six or more. No bench run
-yet covers that case or the hold on PRE of the guarded entry's bank.
+is below six cycles, so tRAS must be programmed to six or more. The bench's
+refresh run covers a read guarded at a tRAS of six and checks that no PRE
+reaches its bank while it waits (section 10.2). Programmed below six, the
+same case still served the guarded read with its row opened once in the RTL,
+so the bench keeps no run for it.
 
 10.2 Bench runs
 ---------------
@@ -1503,4 +1506,8 @@ Table 20 gives them.
      - the partition row, a 9 um south strip and a 24 um north strip
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and its commit message gives that reason.
+failing test, and its commit message gives that reason. One change has been
+made since, for review finding C2: commit 2ef2932 adds
+QSTATUS.REFRESH_DROPPED (section 4.2), a sticky bit and its clear in the
+queue scheduler's status register, and counts an expiry that falls in the
+cycle of a REF grant. The outlines stay as in table 20 (runs 15 and 16).

@@ -136,34 +136,34 @@ counts cells other than buffers, inverters and hold cells; the hold paths
 that start and end at unrelated registers with no logic are scan links
 into SI pins.
 
-=========================================== ===================================== ======== ===== ==========
-Start                                       End                                   Slack    Logic Class
-=========================================== ===================================== ======== ===== ==========
+=========================================== ===================================== ========== ===== ==========
+Start                                       End                                   Slack      Logic Class
+=========================================== ===================================== ========== ===== ==========
 **mcs_qsched, setup at SS**
-u_sched.port_valid_n                        nom_valid                             +37.7 ps 0     reg-out
-grant                                       u_beat_gate clock gate                +45.7 ps 3     in-gate
-u_sched.port_type_n[0]                      nom_type[0]                           +47.5 ps 0     reg-out
-sec_valid                                   sector_valid                          +48.3 ps 1     in-reg
-u_sched.port_type_n[1]                      nom_type[1]                           +52.7 ps 0     reg-out
+u_sched.port_valid_n                        nom_valid                             +37.7 ps   0     reg-out
+grant                                       u_beat_gate clock gate                +45.7 ps   3     in-gate
+u_sched.port_type_n[0]                      nom_type[0]                           +47.5 ps   0     reg-out
+sec_valid                                   sector_valid                          +48.3 ps   1     in-reg
+u_sched.port_type_n[1]                      nom_type[1]                           +52.7 ps   0     reg-out
 **mcs_qsched, hold at FF**
-u_sched.u_age.arrived_first[285]            sector_beat[64]                       +3.5 ps  0     scan link
-sector_cmd[20]                              g_entry[46].u_entry.row[10]           +4.5 ps  0     scan link
-u_sched.u_age.arrived_first[954]            u_sched.u_age.arrived_first[643]      +5.0 ps  0     scan link
-wr_data[139]                                g_entry[24].u_entry.row[13]           +5.2 ps  0     scan link
-g_entry[41].u_entry.age[0]                  g_entry[41].u_entry.age[2]            +6.6 ps  0     scan link
+u_sched.u_age.arrived_first[285]            sector_beat[64]                       +3.5 ps    0     scan link
+sector_cmd[20]                              g_entry[46].u_entry.row[10]           +4.5 ps    0     scan link
+u_sched.u_age.arrived_first[954]            u_sched.u_age.arrived_first[643]      +5.0 ps    0     scan link
+wr_data[139]                                g_entry[24].u_entry.row[13]           +5.2 ps    0     scan link
+g_entry[41].u_entry.age[0]                  g_entry[41].u_entry.age[2]            +6.6 ps    0     scan link
 **mcs_frontend, setup at SS**
-u_miss_table.write_entry[7]                 u_lookup.u_meta_data_ram              +164.6 ps 4    reg-reg
-u_miss_table.write_entry[4]                 u_lookup.u_meta_data_ram              +240.6 ps 4    reg-reg
-wdat_data[211]                              u_beats.beat_q_data[211]              +257.7 ps 0    in-reg
-cfg_in_flit[23]                             u_regs.u_cfg_node.flit[23]            +269.8 ps 0    in-reg
-cfg_in_flit[20]                             u_regs.u_cfg_node.flit[20]            +270.7 ps 0    in-reg
+u_miss_table.write_entry[7]                 u_lookup.u_meta_data_ram              +164.6 ps  4     reg-reg
+u_miss_table.write_entry[4]                 u_lookup.u_meta_data_ram              +240.6 ps  4     reg-reg
+wdat_data[211]                              u_beats.beat_q_data[211]              +257.7 ps  0     in-reg
+cfg_in_flit[23]                             u_regs.u_cfg_node.flit[23]            +269.8 ps  0     in-reg
+cfg_in_flit[20]                             u_regs.u_cfg_node.flit[20]            +270.7 ps  0     in-reg
 **mcs_frontend, hold at FF**
-fill_valid                                  u_miss_table.fill_q_valid             +6.5 ps  1     in-reg
-u_lookup.stage2_cmd[37]                     u_dispatch.g_slot[3].id[5]            +8.2 ps  0     scan link
-u_beats.beat_q_data[147]                    u_beats.g_slot[4].data[147]           +8.3 ps  0     reg-reg
-bist_busy                                   u_dispatch.g_slot[15].id[14]          +8.5 ps  0     scan link
-u_miss_table.g_entry[2].data[5]             u_miss_table.g_entry[11].data[5]      +8.6 ps  0     scan link
-=========================================== ===================================== ======== ===== ==========
+fill_valid                                  u_miss_table.fill_q_valid             +6.5 ps    1     in-reg
+u_lookup.stage2_cmd[37]                     u_dispatch.g_slot[3].id[5]            +8.2 ps    0     scan link
+u_beats.beat_q_data[147]                    u_beats.g_slot[4].data[147]           +8.3 ps    0     reg-reg
+bist_busy                                   u_dispatch.g_slot[15].id[14]          +8.5 ps    0     scan link
+u_miss_table.g_entry[2].data[5]             u_miss_table.g_entry[11].data[5]      +8.6 ps    0     scan link
+=========================================== ===================================== ========== ===== ==========
 
 The queue scheduler's setup now ends at its output port registers, whose
 budget of 85% of the period for the nomination ports leaves 167 ps for the

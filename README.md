@@ -108,9 +108,10 @@ the Debian package rumur. Layout pictures need ImageMagick's `convert`.
 The test command is `make ci`. CI calls .ci/run, which links build/ to a new
 empty folder under /var/cache/pontedera/ci-build for every run and first
 removes the folders of earlier runs that have ended, so no run starts from
-old results. From an empty folder a CI run takes 30 minutes on about ten
-cores, above the 20 minutes aimed at, of which the queue scheduler's flow
-through global placement takes 15.
+old results. From an empty folder a CI run took 23.5 minutes on commit
+b034847 (10 passed, 0 failed) while a detailed route ran beside it, above
+the 20 minutes aimed at; the queue scheduler's flow through global placement
+takes 9 to 15 minutes of it.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

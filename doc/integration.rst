@@ -627,9 +627,9 @@ sources.
 =============
 
 The block is not signed off yet. Both partitions give SIGNOFF PASS on the
-present RTL (runs 15 and 16), and the top is being rebuilt on their views
-with the fixes that run 17 tried on the previous partitions. Table 17 lists
-what stands open with the figures of the latest runs.
+present RTL (runs 15 and 16). The top built on their views (run 18) fails
+its sign-off run on one routing spacing alone, and flat timing passes in
+every mode at SS and FF. Table 17 lists what stands open.
 
 .. list-table::
    :header-rows: 1
@@ -638,10 +638,10 @@ what stands open with the figures of the latest runs.
    * - Item
      - Figure
      - Effect for the SoC
-   * - Top's whole sign-off run on the present partitions
-     - run 17 on the previous partitions: lane slew 0.178 ns at SS, IR VDD
-       0.93% and VSS 1.30%, setup +72.5 ps, hold +3.9 ps at FF
-     - the figures of sections 2, 5 and 12 stand until that run
+   * - One M3 spacing at the top
+     - between VSS and the scan enable of dfi3_wrdata[273] at (654.67,
+       1.60) um, beside a via stack (run 18, record r14)
+     - none at the ports; the GDS is not yet clean
    * - Refresh across a core reset
      - refresh stops from a core reset to the release, and the owed count is
        cleared

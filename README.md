@@ -8,23 +8,21 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 13](runs/mcs_top_routed_run13.png)
+![Routed top level with its five partitions, run 18](runs/mcs_top_routed_run18.png)
 
 **Status: not signed off.** Both partitions give SIGNOFF PASS on the RTL of
 commit 2ef2932, which adds QSTATUS.REFRESH_DROPPED to the frozen RTL:
-mcs_qsched in run 15 and mcs_frontend in run 16 (record r12), from the flow
-and scripts of commit dd6216f. The top is being rebuilt on their views with
-the write-data lane repeaters, the wider M7 and denser M8 straps and the
-fabric-input hold margin that run 17 tried on the partitions of the last
-pass (record r13). Its last whole sign-off run (run 13) failed on lane slew
-and VSS drop, which run 17 brought to 0.178 ns and 1.30%. signoff/pending
-is empty: every earlier miss has a fix in the flow, and the top's rebuild is
-still to confirm its share. Flat timing, fixed to count the top's ports from
-the top's own reference register, passes every mode at SS and FF on run 13's
-netlists (hold +0.4 ps at FF); the scan shift simulation, the off-chain
-listing and the gate-level BIST of all levels pass on the last pass's
-netlists. CI passes lock, design, bench, coverage, mutants, the early checks
-of every level, the queue scheduler's flow through global placement with its
+mcs_qsched in run 15 and mcs_frontend in run 16 (record r12). The top, built
+on their views (run 18, record r14), fails its whole sign-off run on one M3
+spacing between VSS and a scan-enable net beside a via stack, which stands in
+signoff/pending; its timing, electrical, clock, IR, LVS and mutant checks
+pass. Flat timing passes every mode at SS and FF on the netlists of runs 15,
+16 and 18, and the scan shift simulation with its off-chain listing, the
+target checks, the gate-level BIST of all levels and the four-state check
+pass on the same netlists. The figures come from the flow and scripts of
+commit dd6216f and the global-routing hook of b034847 (which the top's run
+used). CI passes lock, design, bench, coverage, mutants, the early checks of
+every level, the queue scheduler's flow through global placement with its
 target check, and the four-state check.
 
 ## Targets and results
@@ -32,23 +30,22 @@ target check, and the four-state check.
 The table gives each target of the requirements against the figure measured,
 with the run that gave it (runs/runs.rst). SS is 0.63 V and 100 C with 5% OCV
 and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
-sign-off run are signoff's, on extracted parasitics. Run 17 is the top on the
-previous partitions, timed by sign-off on its routed database.
+sign-off run are signoff's, on extracted parasitics.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.038 ns, mcs_frontend +0.165 ns; mcs_top +0.073 ns | 15, 16; 17 | met at the partitions |
-| Hold at FF | >= 0 | mcs_qsched +0.0035 ns, mcs_frontend +0.0065 ns; mcs_top +0.0039 ns, its fabric inputs +0.024 ns; flat +0.0004 ns | 15, 16; 17; make flat on run 13 | met |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 37 ps, mcs_frontend 18 ps; mcs_top 37 ps | 15, 16; 17 | met |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.038 ns, mcs_frontend +0.165 ns, mcs_top +0.084 ns; flat +0.065 ns | 15, 16, 18; make flat (r14) | met |
+| Hold at FF | >= 0 | mcs_qsched +0.0035 ns, mcs_frontend +0.0065 ns, mcs_top +0.0045 ns; flat +0.0045 ns | 15, 16, 18; make flat (r14) | met |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 37 ps, mcs_frontend 18 ps; mcs_top passes | 15, 16, 18 | met |
 | Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 15, 16 | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together | runs 15, 16; make bist-gl on the last pass's netlists | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together | runs 15, 16; make bist-gl on runs 15, 16 and 18 (r14) | met |
 | Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 15, 16 | met within 1 point |
-| Channels between partitions | at most 12 um | 10.01 um widest | 13 (make checks) | met |
-| SLVT share | at most 35% of cells | 8.3% mcs_qsched, 6.0% mcs_frontend, 5.5% mcs_top | 11, 10, 13 | met |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | held by signoff's routing check and make checks | 15, 16, 13 | met |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 at the top; every flop on a chain, only clock-gate latches off | make scan on the last pass's netlists | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%; mcs_top VDD 0.93%, VSS 1.30% | 15, 16; 17 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend); mcs_top 93.3% and 95% | 15, 16; a bench and mutants run before the refresh drop covered every sub-channel | met |
+| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 18 | met |
+| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.4% mcs_top | make checks on 15, 16, 18 | met |
+| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | held by signoff's routing check and make checks; one M3 spacing at the top | 15, 16, 18 | open at the top (one spacing) |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 15, 16, 18 | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.29%; at most 2.18% top and partition together | 15, 16, 18 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend), 96.7% and 95% (mcs_top) | 15, 16; CI on b034847 | met |
 | Coverage | 90% of lines and branches | 100% and 100% in both partitions | 15, 16 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
 | Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 13, 17 | met |

@@ -642,6 +642,10 @@ every mode at SS and FF. Table 17 lists what stands open.
      - between VSS and the scan enable of dfi3_wrdata[273] at (654.67,
        1.60) um, beside a via stack (run 18, record r14)
      - none at the ports; the GDS is not yet clean
+   * - V6 spacing in the top's grid
+     - 73,469 markers in the M2-to-M7 via arrays under the 0.544 um M7
+       straps (run 18, record r14)
+     - the top's GDS fails the deck until the grid is built again
    * - Refresh across a core reset
      - refresh stops from a core reset to the release, and the owed count is
        cleared

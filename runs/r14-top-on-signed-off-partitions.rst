@@ -46,10 +46,20 @@ signoff/pending.
 Sign-off
 --------
 
-The whole sign-off run fails on that one spacing in the routing check.
-Every other check that had finished when this record was written passed,
-levels among those still to come (drc, faults, goals, record). The top's
-figures, from its timing, IR and clock reports:
+The whole sign-off run fails on that one spacing in the routing check, and
+on the DRC deck::
+
+    fail rule/V6.S.1-2-3: 73469 of 'Min. spacing between V6 : 45nm' at
+    (363.43, 123.93) in mcs_top ... (in the grid's via arrays, give
+    add_pdn_connect a wider -cut_pitch)
+
+The M7 straps widened in r13 to 0.544 um take via arrays from the M2-to-M7
+connection of the top's core grid, which has no cut pitch, so the V6 cuts
+stand closer than 45 nm. Run 17 had not been checked by the deck. That
+connection needs -cut_pitch 0.078, as the partitions' M6-to-M7 connection
+has, and the top must then be built again from its floorplan; both misses
+stand in signoff/pending. Levels, goals, mutants, LVS, IR and every timing
+check passed. The top's figures, from its timing, IR and clock reports:
 
 ============================== ============ ============ ============
 Figure                         Run 13       Run 17       Run 18

@@ -14,9 +14,10 @@ full scan.
 commit 2ef2932, which adds QSTATUS.REFRESH_DROPPED to the frozen RTL:
 mcs_qsched in run 15 and mcs_frontend in run 16 (record r12). The top, built
 on their views (run 18, record r14), fails its whole sign-off run on one M3
-spacing between VSS and a scan-enable net beside a via stack, which stands in
-signoff/pending; its timing, electrical, clock, IR, LVS and mutant checks
-pass. Flat timing passes every mode at SS and FF on the netlists of runs 15,
+spacing between VSS and a scan-enable net beside a via stack, and on 73,469
+V6 spacing markers in the via arrays of its widened M7 straps, whose M2-to-M7
+connection lacks a cut pitch; both stand in signoff/pending. Its timing,
+electrical, clock, IR, LVS, levels and mutant checks pass. Flat timing passes every mode at SS and FF on the netlists of runs 15,
 16 and 18, and the scan shift simulation with its off-chain listing, the
 target checks, the gate-level BIST of all levels and the four-state check
 pass on the same netlists. The figures come from the flow and scripts of
@@ -42,7 +43,7 @@ sign-off run are signoff's, on extracted parasitics.
 | Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 15, 16 | met within 1 point |
 | Channels between partitions | at most 12 um | 10.01 um widest | make checks on 18 | met |
 | SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.4% mcs_top | make checks on 15, 16, 18 | met |
-| Routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | held by signoff's routing check and make checks; one M3 spacing at the top | 15, 16, 18 | open at the top (one spacing) |
+| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | held by signoff's routing check and make checks; at the top one M3 spacing and 73,469 V6 spacing markers in the grid's via arrays | 15, 16, 18 | open at the top |
 | Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 15, 16, 18 | met |
 | Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.29%; at most 2.18% top and partition together | 15, 16, 18 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend), 96.7% and 95% (mcs_top) | 15, 16; CI on b034847 | met |

@@ -27,7 +27,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10   -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25   -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The rails' stacks up to the 0.544 um M7 straps: pdngen's default V6 array
+# there stands 34 nm apart against the deck's 45 nm (V6.S.1-2-3), hence the
+# cut pitch. Two columns a stack keep each M3 to M5 landing near 0.1 um long
+# in place of 0.5 um, which gives the rows' pin access about ten more M3
+# tracks (0.036 um pitch) at every rail crossing. A stack passes through one
+# V5 cut either way, so its resistance stays as it was.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_rows 2 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 # pdngen's default cut pitch between M8 and M9 breaks the deck's via rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -91,21 +91,46 @@ place:
 # views, a sign-off run of each level in its own folder, then the project's
 # own checks. Every step runs even after a failure, and any failure fails.
 LEVELS := mcs_qsched mcs_frontend mcs_top
+PARTITIONS := mcs_qsched mcs_frontend
 
+# Threads of each sign-off run. A partition's run overlaps the top's flow
+# (TOP_CORES, 8), so 3 + 3 + 8 fill 15 cores without oversubscribing them.
+SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 8
+
+OWN_CHECKS := xcheck model scan scan-bad checks maps flat bist-gl
+
+.PHONY: signoff signoff-levels $(addprefix flow-,$(PARTITIONS)) top-build $(addprefix signoff-,$(LEVELS))
+
+# The partitions build side by side. Each one's sign-off run starts when it
+# reaches GDS, the top's flow when both have, and the top's sign-off run when
+# the top has. The own checks read those runs' parasitics, so they follow.
 signoff:
-	$(FLOW) LEVEL=mcs_qsched flow-all
-	$(FLOW) LEVEL=mcs_frontend flow-all
-	$(MAKE) --no-print-directory -f flow/top.mk VIEW_STAGE=6_final top-final
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(NUM_CORES) || status=1; \
-	done; \
-	for target in xcheck model scan scan-bad checks maps flat bist-gl; do \
+	$(MAKE) --no-print-directory -j 4 -k signoff-levels || status=1; \
+	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f flow/flat.mk flat-bad || status=1; \
 	$(MAKE) --no-print-directory -f flow/bist.mk bist-gl-bad || status=1; \
 	exit $$status
+
+signoff-levels: $(addprefix signoff-,$(LEVELS))
+
+# -j1: a flow names several goals in one call, which must run in turn.
+$(addprefix flow-,$(PARTITIONS)): flow-%:
+	$(FLOW) -j1 LEVEL=$* flow-all
+
+top-build: $(addprefix flow-,$(PARTITIONS))
+	$(MAKE) --no-print-directory -j1 -f flow/top.mk VIEW_STAGE=6_final top-final
+
+signoff-mcs_qsched: flow-mcs_qsched
+signoff-mcs_frontend: flow-mcs_frontend
+$(addprefix signoff-,$(PARTITIONS)):
+	signoff run signoff/$(subst signoff-,,$@).toml --out build/signoff/$(subst signoff-,,$@) -j $(SIGNOFF_JOBS)
+
+signoff-mcs_top: top-build
+	signoff run signoff/mcs_top.toml --out build/signoff/mcs_top -j $(TOP_SIGNOFF_JOBS)
 
 # ============================================================================
 # Hand-off views

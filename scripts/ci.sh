@@ -44,39 +44,37 @@ QS_ODB=build/mcs_qsched/results/asap7/mcs_qsched/base/3_3_place_gp.odb
 TOP_NETLIST=build/mcs_top/results/asap7/mcs_top/base/1_2_yosys.v
 
 # ============================================================================
-# Function of the whole design, in the background
+# Three lanes side by side, on 6 + 4 + 4 threads
 # ============================================================================
-( step top-function verdict_of top-function signoff/mcs_top.toml \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-function -j 6 ) &
-function_job=$!
+# Function of the whole design, then the four-state reset check
+(
+  step top-function verdict_of top-function signoff/mcs_top.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-function -j 6
+  step xcheck make xcheck
+) &
+top_lane=$!
 
-# ============================================================================
+# Partitions' function checks, front end and top synthesis and early runs
+(
+  step qsched-function verdict_of qsched-function signoff/mcs_qsched.toml \
+    --only lock,design,bench,coverage --out build/signoff/ci-qsched-function -j 4
+  step frontend-function verdict_of frontend-function signoff/mcs_frontend.toml \
+    --only lock,design,bench,coverage --out build/signoff/ci-frontend-function -j 4
+  step frontend-synth make -f flow/flow.mk LEVEL=mcs_frontend NUM_CORES=4 flow-synth
+  step frontend-early verdict_of frontend-early signoff/mcs_frontend.toml \
+    --early "${FE_ODB}" --out build/signoff/ci-frontend-early -j 4
+  step top-netlist make -f flow/top.mk TOP_CORES=4 top-netlist
+  step top-early verdict_of top-early signoff/mcs_top.toml \
+    --early "${TOP_NETLIST}" --out build/signoff/ci-top-early -j 4
+) &
+partition_lane=$!
+
 # Queue scheduler through global placement, then its early sign-off
-# ============================================================================
 step qsched-flow make -f flow/flow.mk LEVEL=mcs_qsched NUM_CORES=4 flow-ci
 step qsched-early verdict_of qsched-early signoff/mcs_qsched.toml \
   --early "${QS_ODB}" --out build/signoff/ci-qsched-early -j 4
 
-# ============================================================================
-# Partitions' function checks, front end and top synthesis and early runs
-# ============================================================================
-step qsched-function verdict_of qsched-function signoff/mcs_qsched.toml \
-  --only lock,design,bench,coverage --out build/signoff/ci-qsched-function -j 4
-step frontend-function verdict_of frontend-function signoff/mcs_frontend.toml \
-  --only lock,design,bench,coverage --out build/signoff/ci-frontend-function -j 4
-step frontend-synth make -f flow/flow.mk LEVEL=mcs_frontend NUM_CORES=4 flow-synth
-step frontend-early verdict_of frontend-early signoff/mcs_frontend.toml \
-  --early "${FE_ODB}" --out build/signoff/ci-frontend-early -j 4
-step top-netlist make -f flow/top.mk TOP_CORES=4 top-netlist
-step top-early verdict_of top-early signoff/mcs_top.toml \
-  --early "${TOP_NETLIST}" --out build/signoff/ci-top-early -j 4
-
-# ============================================================================
-# Four-state reset check
-# ============================================================================
-step xcheck make xcheck
-
-wait "${function_job}"
+wait "${top_lane}" "${partition_lane}"
 
 # ============================================================================
 # Summary

@@ -127,10 +127,10 @@ top-build: $(addprefix flow-,$(PARTITIONS))
 signoff-mcs_qsched: flow-mcs_qsched
 signoff-mcs_frontend: flow-mcs_frontend
 $(addprefix signoff-,$(PARTITIONS)):
-	signoff run signoff/$(subst signoff-,,$@).toml --out build/signoff/$(subst signoff-,,$@) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(subst signoff-,,$@).toml --record --out build/signoff/$(subst signoff-,,$@) -j $(SIGNOFF_JOBS)
 
 signoff-mcs_top: top-build
-	signoff run signoff/mcs_top.toml --out build/signoff/mcs_top -j $(TOP_SIGNOFF_JOBS)
+	signoff run signoff/mcs_top.toml --record --out build/signoff/mcs_top -j $(TOP_SIGNOFF_JOBS)
 
 # ============================================================================
 # Hand-off views

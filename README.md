@@ -106,10 +106,13 @@ the Debian package rumur. Layout pictures need ImageMagick's `convert`.
 The test command is `make ci`. CI calls .ci/run, which links build/ to a new
 empty folder under /var/cache/pontedera/ci-build for every run and first
 removes the folders of earlier runs that have ended, so no run starts from
-old results. From an empty folder a CI run took 23.5 minutes on commit
-b034847 (10 passed, 0 failed) while a detailed route ran beside it, above
-the 20 minutes aimed at; the queue scheduler's flow through global placement
-takes 9 to 15 minutes of it.
+old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
+top's function checks, the partitions' function and early checks, and the
+queue scheduler's flow through global placement with its early check. From
+an empty folder a CI run took 13 min 6 s on commit b432f5f (10 passed,
+0 failed) at low priority beside a detailed route on eight threads; the
+queue scheduler's flow (609 s) and the top's function checks (753 s) are the
+longest steps.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

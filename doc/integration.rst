@@ -557,19 +557,19 @@ typical-only abstracts, so every figure of the table is an estimate.
      - VSS drop
      - Power
    * - mcs_top
-     - 14
-     - 0.93% (6.51 mV) at u_qsched1
-     - 1.30% (9.09 mV) at u_qsched3
-     - 99.0 mW, the whole block
+     - 21
+     - 0.93% (6.48 mV) at u_qsched1
+     - 1.30% (9.07 mV) at u_qsched3
+     - 98.4 mW, the whole block
    * - mcs_qsched
-     - 11
+     - 20
      - 0.89% (6.21 mV) at u_payload_rf
      - 0.88% (6.14 mV) at u_payload_rf
-     - 19.5 mW
+     - 19.4 mW
    * - mcs_frontend
-     - 10
-     - 0.39% (2.70 mV)
-     - 0.30% (2.13 mV)
+     - 19
+     - 0.39% (2.72 mV)
+     - 0.31% (2.15 mV)
      - 14.2 mW
 
 Both rails of the top are within their 2% share. Added to a queue
@@ -626,10 +626,11 @@ sources.
 14 Open items
 =============
 
-The block is not signed off yet. Both partitions give SIGNOFF PASS on the
-present RTL (runs 15 and 16). The top built on their views (run 18) fails
-its sign-off run on one routing spacing alone, and flat timing passes in
-every mode at SS and FF. Table 17 lists what stands open.
+The block is not signed off yet. In one make signoff from an empty build
+folder (runs 19 to 21), both partitions gave SIGNOFF PASS and the top
+passed every check but the comparison with its recorded figures, which were
+those of the run before the grid fix. Its routing and GDS are clean, and
+flat timing passes in every mode at SS and FF. Table 17 lists what stands open.
 
 .. list-table::
    :header-rows: 1
@@ -638,14 +639,15 @@ every mode at SS and FF. Table 17 lists what stands open.
    * - Item
      - Figure
      - Effect for the SoC
-   * - One M3 spacing at the top
-     - between VSS and the scan enable of dfi3_wrdata[273] at (654.67,
-       1.60) um, beside a via stack (run 18, record r14)
-     - none at the ports; the GDS is not yet clean
-   * - V6 spacing in the top's grid
-     - 73,469 markers in the M2-to-M7 via arrays under the 0.544 um M7
-       straps (run 18, record r14)
-     - the top's GDS fails the deck until the grid is built again
+   * - The top's sign-off record
+     - run 21's setup slack and wire length differ by more than 2% from
+       the figures recorded for run 18; run 22 records them again
+     - none; the sign-off verdict of the top waits on it
+   * - Hold on the read-completion fill inputs
+     - +1.1 ps at FF on rdc_fill_index[3] (run 21); the flow's 20 ps hold
+       margin covers the fabric inputs alone
+     - the SoC's rdc_fill_* inputs must not change before the reference
+       edge of section 5, since only 1.1 ps of hold is left behind it
    * - Refresh across a core reset
      - refresh stops from a core reset to the release, and the owed count is
        cleared

@@ -8,23 +8,26 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 18](runs/mcs_top_routed_run18.png)
+![Routed top level with its five partitions, run 21](runs/mcs_top_routed_run21.png)
 
-**Status: not signed off.** Both partitions give SIGNOFF PASS on the RTL of
-commit 2ef2932, which adds QSTATUS.REFRESH_DROPPED to the frozen RTL:
-mcs_qsched in run 15 and mcs_frontend in run 16 (record r12). The top, built
-on their views (run 18, record r14), fails its whole sign-off run on one M3
-spacing between VSS and a scan-enable net beside a via stack, and on 73,469
-V6 spacing markers in the via arrays of its widened M7 straps, whose M2-to-M7
-connection lacks a cut pitch; both stand in signoff/pending. Its timing,
-electrical, clock, IR, LVS, levels and mutant checks pass. Flat timing passes every mode at SS and FF on the netlists of runs 15,
-16 and 18, and the scan shift simulation with its off-chain listing, the
-target checks, the gate-level BIST of all levels and the four-state check
-pass on the same netlists. The figures come from the flow and scripts of
-commit dd6216f and the global-routing hook of b034847 (which the top's run
-used). CI passes lock, design, bench, coverage, mutants, the early checks of
-every level, the queue scheduler's flow through global placement with its
-target check, and the four-state check.
+**Status: not signed off.** One `make signoff NUM_CORES=4` on the flow, RTL
+and constraints of commit a5f16e1, in a build folder that was empty at its
+start (runs 19 to 21, record r15), gave SIGNOFF PASS for mcs_frontend (run 19)
+and mcs_qsched (run 20), each with its figures equal to the sign-off record.
+The top (run 21) passed every check but the record: its setup slack and wire
+length moved by more than 2% from runs/signoff.csv, which held run 18's
+figures from before the grid fix. Its routing and the DRC deck are clean, and
+signoff/pending is empty (its two rows were removed during the run, before the
+top's sign-off run began). Run 22, a whole sign-off run of the top on the same
+database with `--record`, writes the record again. In the same make signoff,
+`make model` failed because the machine lacked the rumur package, and passed
+once it was installed. Flat timing passed every mode at SS and FF (setup +64.7
+ps, hold +1.1 ps at FF), and the scan shift simulation with its off-chain
+listing and failing cases, the target checks, the maps and the four-state
+check passed. The gate-level BIST of runs 19 to 21 (make bist-gl) and run 22
+had not finished at this commit. CI passes lock, design, bench, coverage,
+mutants, the early checks of every level, the queue scheduler's flow through
+global placement with its target check, and the four-state check.
 
 ## Targets and results
 
@@ -35,19 +38,19 @@ sign-off run are signoff's, on extracted parasitics.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.038 ns, mcs_frontend +0.165 ns, mcs_top +0.084 ns; flat +0.065 ns | 15, 16, 18; make flat (r14) | met |
-| Hold at FF | >= 0 | mcs_qsched +0.0035 ns, mcs_frontend +0.0065 ns, mcs_top +0.0045 ns; flat +0.0045 ns | 15, 16, 18; make flat (r14) | met |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 37 ps, mcs_frontend 18 ps; mcs_top passes | 15, 16, 18 | met |
-| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 15, 16 | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together | runs 15, 16; make bist-gl on runs 15, 16 and 18 (r14) | met |
-| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 15, 16 | met within 1 point |
-| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 18 | met |
-| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.4% mcs_top | make checks on 15, 16, 18 | met |
-| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | held by signoff's routing check and make checks; at the top one M3 spacing and 73,469 V6 spacing markers in the grid's via arrays | 15, 16, 18 | open at the top |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 15, 16, 18 | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.29%; at most 2.18% top and partition together | 15, 16, 18 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend), 96.7% and 95% (mcs_top) | 15, 16; CI on b034847 | met |
-| Coverage | 90% of lines and branches | 100% and 100% in both partitions | 15, 16 | met |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.038 ns, mcs_frontend +0.165 ns, mcs_top +0.117 ns; flat +0.065 ns | 20, 19, 21; make flat on them (r15) | met |
+| Hold at FF | >= 0 | mcs_qsched +0.0035 ns, mcs_frontend +0.0065 ns, mcs_top +0.0011 ns (rdc_fill_index[3], an input without the fabric's margin); flat +0.0011 ns | 20, 19, 21; make flat on them (r15) | met, thin at the top |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 36.9 ps, mcs_frontend 17.7 ps, mcs_top 27.2 ps | 20, 19, 21 | met |
+| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 19 to 21 | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench; 5,126 on the final netlists of all levels together for runs 15, 16 and 18 | runs 19 to 21; make bist-gl on 15, 16, 18 (r14) | met |
+| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 20, 19 | met within 1 point |
+| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 21 | met |
+| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.4% mcs_top | make checks on 20, 19, 21 | met |
+| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by make checks | 19, 20, 21 | met |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 19 to 21 | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.30%; at most 2.18% top and partition together | 20, 19, 21 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend), 96.7% and 95% (mcs_top) | 20, 19, 21 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | 19 to 21 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
 | Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 13, 17 | met |
 | Placed cells | about 117,000 | 184,778 in the last pass; the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 11, 10, 13 | plan corrected |

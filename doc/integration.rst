@@ -640,9 +640,10 @@ flat timing passes in every mode at SS and FF. Table 17 lists what stands open.
      - Figure
      - Effect for the SoC
    * - The top's sign-off record
-     - run 21's setup slack and wire length differ by more than 2% from
-       the figures recorded for run 18; run 22 records them again
-     - none; the sign-off verdict of the top waits on it
+     - run 21's setup slack and wire length differed by more than 2% from
+       the figures recorded for run 18; run 22 (SIGNOFF PASS) recorded
+       them again, and no make signoff has yet held the top to them
+     - none; the sign-off verdict of the block waits on it
    * - Hold on the read-completion fill inputs
      - +1.1 ps at FF on rdc_fill_index[3] (run 21); the flow's 20 ps hold
        margin covers the fabric inputs alone

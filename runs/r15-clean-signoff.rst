@@ -50,8 +50,13 @@ Its sign-off run still failed, on the record alone::
 
 runs/signoff.csv held run 18's figures, and the new grid changed the routes,
 so setup and wire length moved by more than 2%. The record is written by a
-run of its own with --record (run 22, on the same database), and make
-signoff compares each level with it. The partitions' runs passed their
+run of its own with --record, and make signoff compares each level with it.
+Run 22, that run on the same database, gave::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+with every figure equal to run 21's, in 60 minutes on eight threads. The partitions' runs passed their
 record items against the figures of runs 15 and 16.
 
 Stage hashes
@@ -129,5 +134,18 @@ passed::
 
 The flat hold at FF is the top's rdc_fill_index[3] path above.
 
-make bist-gl and make flat-bad and bist-gl-bad, the last steps of make
-signoff, had not finished when this record was written.
+make bist-gl compiled the three final netlists together and read, over the
+ring, 5,126 cycles and pass for all ten macros in the clean run, and fail
+for u_meta_tag_ram alone and for u_qsched3's u_wdata_ram alone in the two
+fault runs. flat-bad failed on the wrong port reference, and bist-gl-bad on
+the wrong macro, as intended. make signoff ended after 5 h 55 min with
+status 1, from the top's record and make model alone. The partitions' flows
+had run 20 minutes by hand before it.
+
+Hand-off
+--------
+
+``make handoff RUN=21`` on commit c3f390c built every view of the three
+levels in 7 min 39 s: 66 files, 947.9 MB, each SDC written and read back
+without a warning, and both failing cases failing. Its MANIFEST.csv carries
+run 21's FAIL verdict for the top.

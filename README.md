@@ -19,15 +19,22 @@ length moved by more than 2% from runs/signoff.csv, which held run 18's
 figures from before the grid fix. Its routing and the DRC deck are clean, and
 signoff/pending is empty (its two rows were removed during the run, before the
 top's sign-off run began). Run 22, a whole sign-off run of the top on the same
-database with `--record`, writes the record again. In the same make signoff,
-`make model` failed because the machine lacked the rumur package, and passed
-once it was installed. Flat timing passed every mode at SS and FF (setup +64.7
-ps, hold +1.1 ps at FF), and the scan shift simulation with its off-chain
-listing and failing cases, the target checks, the maps and the four-state
-check passed. The gate-level BIST of runs 19 to 21 (make bist-gl) and run 22
-had not finished at this commit. CI passes lock, design, bench, coverage,
-mutants, the early checks of every level, the queue scheduler's flow through
-global placement with its target check, and the four-state check.
+database with `--record`, gave SIGNOFF PASS (30 passed, the record written and
+not compared) with run 21's figures, and runs/signoff.csv now holds them. No
+make signoff has yet held the top to that record, so the block is not signed
+off. In the same make signoff, `make model` failed because the machine lacked
+the rumur package, and passed once it was installed. Flat timing passed every
+mode at SS and FF (setup +64.7 ps, hold +1.1 ps at FF), and the scan shift
+simulation with its off-chain listing and failing cases, the target checks,
+the maps and the four-state check passed. The gate-level BIST of all levels
+together read 5,126 cycles, pass for every macro in the clean run and fail for
+the faulted macro alone in each fault run, and flat-bad and bist-gl-bad failed
+as intended. make signoff took 5 h 55 min on 15 cores and exited with status 1
+on the top's record and on make model. `make handoff RUN=21` then built every
+view in 7 min 39 s (66 files, 947.9 MB, MANIFEST.csv on commit c3f390c). CI
+passes lock, design, bench, coverage, mutants, the early checks of every
+level, the queue scheduler's flow through global placement with its target
+check, and the four-state check.
 
 ## Targets and results
 
@@ -42,7 +49,7 @@ sign-off run are signoff's, on extracted parasitics.
 | Hold at FF | >= 0 | mcs_qsched +0.0035 ns, mcs_frontend +0.0065 ns, mcs_top +0.0011 ns (rdc_fill_index[3], an input without the fabric's margin); flat +0.0011 ns | 20, 19, 21; make flat on them (r15) | met, thin at the top |
 | Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 36.9 ps, mcs_frontend 17.7 ps, mcs_top 27.2 ps | 20, 19, 21 | met |
 | Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 19 to 21 | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench; 5,126 on the final netlists of all levels together for runs 15, 16 and 18 | runs 19 to 21; make bist-gl on 15, 16, 18 (r14) | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together | runs 19 to 21; make bist-gl on them (r15) | met |
 | Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 20, 19 | met within 1 point |
 | Channels between partitions | at most 12 um | 10.01 um widest | make checks on 21 | met |
 | SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.4% mcs_top | make checks on 20, 19, 21 | met |

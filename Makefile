@@ -13,12 +13,13 @@ SRAM_MODELS := tb/models/mcs_sram_fault_pkg.sv tb/models/asap7_icg.sv \
 include flow/scan.mk
 include flow/cells.mk
 
-.PHONY: help ci model xcheck signoff place synth handoff checks maps flat bist-gl
+.PHONY: help ci model xcheck proofs proofs-bad signoff place synth handoff checks maps flat bist-gl
 
 help:
 	@echo "make ci        checks of every landing (the CI entry)"
 	@echo "make place     every partition through placement"
 	@echo "make xcheck    four-state check of control outputs after reset (Icarus)"
+	@echo "make proofs    proofs that the listed surviving mutants keep the behaviour"
 	@echo "make scan      shift simulation through every scan chain of the final netlists"
 	@echo "make bist-gl   BIST over the ring on the final netlists of all levels together"
 	@echo "make checks    own target checks of every routed level, each with its failing cases"
@@ -50,6 +51,17 @@ xcheck:
 	  $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/mcs_xcheck_tb.sv 2> build/xcheck/compile.log
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/run.log
 	grep -q "^XCHECK PASS" build/xcheck/run.log
+
+# ============================================================================
+# Mutant proofs
+# ============================================================================
+# proofs-bad passes when every mutation of tests/cases/mutant_proof_cases.json
+# is found different from the RTL.
+proofs:
+	python3 scripts/mutant_proof.py --out build/proofs
+
+proofs-bad:
+	python3 scripts/mutant_proof.py --out build/proofs --bad
 
 # ============================================================================
 # Own target checks and hand-off maps
@@ -100,7 +112,7 @@ PARTITIONS := mcs_qsched mcs_frontend
 SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 8
 
-OWN_CHECKS := xcheck model scan scan-bad checks maps flat bist-gl
+OWN_CHECKS := xcheck proofs proofs-bad model scan scan-bad checks maps flat bist-gl
 
 .PHONY: signoff signoff-levels $(addprefix flow-,$(PARTITIONS)) top-build $(addprefix signoff-,$(LEVELS))
 

@@ -46,11 +46,13 @@ TOP_NETLIST=build/mcs_top/results/asap7/mcs_top/base/1_2_yosys.v
 # ============================================================================
 # Three lanes side by side, on 6 + 4 + 4 threads
 # ============================================================================
-# Function of the whole design, then the four-state reset check
+# Function of the whole design, the four-state reset check, the mutant proofs
 (
   step top-function verdict_of top-function signoff/mcs_top.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-function -j 6
   step xcheck make xcheck
+  step proofs make proofs
+  step proofs-bad make proofs-bad
 ) &
 top_lane=$!
 

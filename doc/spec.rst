@@ -1234,9 +1234,10 @@ constraints apply, at 1.111 ns and rounded to the nearest picosecond.
 
 The sector bus leaves the front end by 50% of the period and reaches the
 queue schedulers by 75%, which leaves 278 ps for the north-strip wire. The top's
-ports take the budgets of the requirements, listed in table 18. The scan
-ports are timed in shift mode against the clock of their chain, with the same
-delays as the ring ports.
+ports take the budgets of the requirements, listed in table 18. The
+requirements set no budget for the scan ports, which take half of the 10 ns
+shift period against the clock of their chain, as the partitions' scan ports
+do.
 
 =============================================== ============= ==================
 Ports                                           Clock         Delay, in and out
@@ -1245,7 +1246,7 @@ dfi0\_ to dfi3\_, dfi\_                         clk           390 ps
 fab\_                                           clk           550 ps
 rdc\_                                           clk           500 ps
 ring_in\_, ring_out\_, ring_node_id             ring_clk      4 ns
-scan_in, scan_out, scan_en (shift mode)         clk, ring_clk 4 ns
+scan_in, scan_out, scan_en, test_mode           clk, ring_clk 5 ns
 =============================================== ============= ==================
 
 At speed, scan_en and test_mode are low, so no flop takes its scan input and

@@ -55,7 +55,7 @@ xcheck:
 # ============================================================================
 # Mutant proofs
 # ============================================================================
-# proofs-bad passes when every mutation of tests/cases/mutant_proof_cases.json
+# proofs-bad passes when every change of tests/cases/mutant_proof_cases.json
 # is found different from the RTL.
 proofs:
 	python3 scripts/mutant_proof.py --out build/proofs

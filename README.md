@@ -115,7 +115,7 @@ Layout pictures need ImageMagick's `convert`.
 | `make place` | both partitions through placement |
 | `make xcheck` | four-state check that no control output is unknown after reset (Icarus) |
 | `make model` | the Murphi models, outside CI |
-| `make proofs` | proofs that two mutants which survive signoff's draws keep the behaviour (the queue scheduler's tRRD decrement by k-induction, the front end's miss_room bit 0 by equivalence); `make proofs-bad` passes only if each mutation of tests/cases/mutant_proof_cases.json is found different |
+| `make proofs` | proofs that the three mutants which survive signoff's draws keep the behaviour: the queue scheduler's tRRD decrement (k-induction), the front end's miss_room bit 0 (equivalence) and its beat-slot 3 gate enable (k-induction, on two lemmas about the beat buffer and the dispatch); `make proofs-bad` passes only if each change in tests/cases/mutant_proof_cases.json is found different by a trace from reset |
 | `make scan` | shift simulation through every chain of each level's final netlist, the top flat with both partitions, and the list of sequential cells on no chain with their reasons; `make scan-bad` must fail on a netlist with two scan inputs swapped and on one with a flop taken off its chain |
 | `make bist-gl` | BIST over the register ring on the final netlists of all levels together, a clean run and one stuck bit in each partition; `bist-gl-bad` must fail |
 | `make cells` | cells of each level by unit and by placement step, into doc/cells.rst |

@@ -193,9 +193,13 @@ Both ready outputs are registered, so requests keep arriving for a while
 after ready falls. Six requests can be in flight behind ``fab_req_ready``
 when it falls: one in each of the three lookup stages, one in the top's port
 register and the two accepted at the port on the next two edges. Behind
-``fab_wdat_ready`` four beats can be in flight. Each resource that can stop
-the front end therefore lowers its ready while it has no more room than
-that, as table 3 gives.
+``fab_wdat_ready`` five beats can still arrive after the count that lowers
+it: the ones in the front end's input register and in the top's port
+register, and three accepted at the port while ``fab_wdat_ready``, one
+register later, still shows the earlier value. The write-beat buffer can
+therefore fill to its last slot and never past it, which a lemma of
+``make proofs`` shows on the RTL. Each resource that can stop the front end
+lowers its ready while it has no more room than that, as table 3 gives.
 
 .. list-table::
    :header-rows: 1

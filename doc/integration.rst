@@ -557,17 +557,17 @@ typical-only abstracts, so every figure of the table is an estimate.
      - VSS drop
      - Power
    * - mcs_top
-     - 21
-     - 0.93% (6.48 mV) at u_qsched1
-     - 1.30% (9.07 mV) at u_qsched3
-     - 98.4 mW, the whole block
+     - 33
+     - 0.93% (6.48 mV)
+     - 1.30% (9.08 mV)
+     - 98.9 mW, the whole block
    * - mcs_qsched
-     - 20
-     - 0.89% (6.21 mV) at u_payload_rf
-     - 0.88% (6.14 mV) at u_payload_rf
+     - 32
+     - 0.89% (6.21 mV)
+     - 0.88% (6.14 mV)
      - 19.4 mW
    * - mcs_frontend
-     - 19
+     - 31
      - 0.39% (2.72 mV)
      - 0.31% (2.15 mV)
      - 14.2 mW
@@ -626,13 +626,9 @@ sources.
 14 Open items
 =============
 
-The block is not signed off yet. In the last make signoff from an empty
-build folder (runs 23 to 25), both partitions gave SIGNOFF PASS and the top
-failed on port-register skew and hold at sub-channel 2's write-data
-registers, hold at one fill input and one slew pin. The flow has been
-changed at those causes since. A top built by hand on the new flow (run
-28) passed the timing, clock, electrical, routing and IR checks, and no
-whole run has been made on it yet. Table 17 lists what stands open.
+Release 1.0 is signed off: one make signoff from an empty build folder
+(runs 31 to 33) gave SIGNOFF PASS at mcs_frontend, mcs_qsched and mcs_top,
+and every own check passed. Table 17 lists what stands open or thin.
 
 .. list-table::
    :header-rows: 1
@@ -641,27 +637,29 @@ whole run has been made on it yet. Table 17 lists what stands open.
    * - Item
      - Figure
      - Effect for the SoC
-   * - The top's clock branches
-     - 74.2 ps of port-register skew at dfi2_wrdata and 90 hold misses of
-       up to 8.9 ps at FF into those registers (run 25), where run 21 had
-       27.2 ps and no miss; 27.7 ps and no miss in run 28, which has had no
-       whole sign-off run
-     - none at the ports once met; the sign-off verdict of the block waits
-       on it
-   * - Hold on the read-completion fill inputs
-     - -2.6 ps at SS on rdc_fill_data[4] (run 25), +1.1 ps at FF in run 21;
-       the flow's 20 ps hold margin now covers every input timed to clk, and
-       in run 28 the fill inputs are no longer among the worst hold paths
-     - the SoC's rdc_fill_* inputs must not change before the reference
-       edge of section 5 until this is met
+   * - Hold margin at the scan inputs of u_qsched0
+     - flat timing at FF: +0.7 ps from ``scan_in[17]`` to a register of
+       u_qsched0 (make flat on runs 31 to 33); the top's own sign-off
+       +3.2 ps at FF (run 33)
+     - ``scan_in`` must not change before the reference edge of section 5
+       plus its hold budget; the margin is thin, not missed
    * - Refresh across a core reset
      - refresh stops from a core reset to the release, and the owed count is
        cleared
      - the bounds of section 8
    * - Mutant survivors
-     - the front end's beat-slot 3 clock-gate enable stuck at 1, which only
-       a write beat without its command could show; the BIST done and
-       drain-count mutants and the slot-9 dispatch gate are caught by the
-       bench since commit 640de60 (signoff's bench, coverage, mutants,
-       gatesim and faults checks, not yet a whole run)
+     - three survivors of signoff's draws (the queue scheduler's tRRD
+       decrement, the front end's miss_room sum bit 0 and its beat-slot 3
+       clock-gate enable) are proved equal in behaviour by make proofs; the
+       beat-slot 3 proof assumes the front end's inputs as the top's RTL
+       drives them, which is not proved at the top
      - none at the ports
+   * - Repeatability
+     - the clock-tree stage can write another database from the same
+       inputs (record r16), so a rebuild may differ from runs 31 to 33 in
+       the last digits
+     - none once signed off; a rebuilt block is signed off again
+   * - SRAM views
+     - the SRAMs are abstract macros with typical-only views and simulation
+       models; power and IR figures are estimates
+     - the SoC's memory compiler views replace them

@@ -46,4 +46,9 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 26  mcs_qsched   whole sign-off, PASS     +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r16
 27  mcs_top      placement, DPL-0036      \-       \-       \-        \-       \-  700.24 x 135.6 um            r16
 28  mcs_top      GDS, part of sign-off    +0.146   0.000    +0.0017   0        \-  700.24 x 135.6 um            r16
+29  mcs_frontend make signoff, PASS       \-       \-       \-        \-       \-  8,922 um2                    r17
+30  mcs_qsched   make signoff, cut off    \-       \-       \-        \-       \-  14,172 um2                   r17
+31  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r17
+32  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r17
+33  mcs_top      make signoff, PASS       +0.145   0.000    +0.0032   0        0   700.24 x 135.6 um            r17
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

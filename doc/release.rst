@@ -1,0 +1,88 @@
+.. ============================================================================
+.. release.rst : release note of Pontedera-MCS 1.0
+.. ============================================================================
+
+================================
+Pontedera-MCS release 1.0 notes
+================================
+
+Release 1.0 is tagged ``release-1.0``; its design files are those of commit 0416946, and the commits after it change only documents and run records. Its figures come
+from one ``make signoff NUM_CORES=4`` on that commit, from a build folder
+created empty for it on a new machine: runs 31 (mcs_frontend), 32
+(mcs_qsched) and 33 (mcs_top) of the run table, record r17. The run took
+4 h 59 min and gave SIGNOFF PASS at every level with every own check passing.
+
+1 Contents
+==========
+
+``make handoff RUN=33`` builds the hand-off views from that run under
+``build/handoff/``, one folder a level, with ``MANIFEST.csv`` giving each
+file's size, SHA-256, source and the sign-off verdict it rests on. It took
+6 min 19 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - View
+     - Format
+     - Levels
+   * - Layout
+     - GDS
+     - mcs_qsched, mcs_frontend, and mcs_top with the partitions merged
+   * - Abstract
+     - LEF
+     - mcs_qsched, mcs_frontend, mcs_top
+   * - Timing model
+     - Liberty
+     - each level at SS, FF and TT, each corner written in a session of its
+       own
+   * - Netlist
+     - Verilog
+     - each level's routed netlist
+   * - Parasitics
+     - SPEF
+     - each level at each corner
+   * - Constraints
+     - SDC
+     - each level, one file for each of func, bist and shift, read without
+       an environment variable
+   * - Flat timing
+     - text
+     - the whole block in func, bist and shift at SS and FF
+   * - Scan-chain map
+     - text
+     - each chain port with its level, instance, clock and length
+   * - Macros and BIST controllers
+     - text
+     - each macro with its partition, collar, controller, result bit and
+       register over the ring
+   * - IR drop
+     - text
+     - each level's static drop on both rails
+
+The integration notes give the pins, clocks, resets, port budgets, modes,
+power, the BIST and scan procedures and the refresh and reset bounds.
+
+2 Figures
+=========
+
+The README's targets table gives every target of the requirements with its
+figure and run; record r17 gives each level's sign-off figures. In short:
+setup at SS +0.165, +0.033 and +0.145 ns (mcs_frontend, mcs_qsched,
+mcs_top), hold at FF +0.0065, +0.0052 and +0.0032 ns, flat timing +44.8 ps
+setup at SS and +0.7 ps hold at FF, port-register skew at most 45.1 ps,
+IR drop at most 1.30% at the top and 2.18% top and partition together,
+BIST 5,126 cycles on the final netlists.
+
+3 Open items
+============
+
+- Hold at the scan inputs of u_qsched0 is thin: +0.7 ps in flat timing at FF.
+- The beat-slot 3 mutant proof assumes the front end's inputs as the top's
+  RTL drives them; that is not proved at the top.
+- The clock-tree stage is not bit-repeatable, so a rebuild can differ in the
+  last digits (record r16).
+- The SRAMs are abstract macros with typical-only views; power and IR are
+  estimates.
+- Refresh stops across a core reset (integration notes, section 8).

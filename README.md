@@ -8,43 +8,23 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 28](runs/mcs_top_routed_run28.png)
+![Routed top level with its five partitions, run 33](runs/mcs_top_routed_run33.png)
 
-**Status: not signed off.** One `make signoff NUM_CORES=4` on commit 4b3bbc0,
-from a build folder created empty for it (runs 23 to 25, record r16), took
-4 h 51 min on 15 cores and exited with status 2. mcs_frontend (run 23) and
-mcs_qsched (run 24) gave SIGNOFF PASS within their recorded figures. The top
-(run 25) failed: port-register skew at sub-channel 2's write-data registers
-was 74.2 ps against 55.6, hold missed by 8.9 ps at FF into the same
-registers and by 2.6 ps at SS on a fill input, one pin was 19 ps over the
-slew limit, and its wire length moved 2.2% from the record. Flat timing
-failed with it (hold -16.7 ps at FF), and every other own check passed. The
-top had passed in run 21 on the same flow. The queue scheduler's clock-tree
-stage wrote another database in run 24 than in run 20 from the same inputs,
-and three later reruns of that step gave run 20's database again, so a
-clean run can rebuild a level a little differently. The top's branch
-balance did not hold up under that change: eco_vt.tcl had moved 18 of its
-clock buffers to SLVT, and one south branch routed 55 ps after its
-estimate. Commit aee00d8 changes the flow at both causes (record r16). On
-it the queue scheduler's final stage was run again, and its whole sign-off
-run gave SIGNOFF PASS (run 26, setup +0.033 ns, port-register skew 45.1 ps).
-The top built on those views stopped in detailed placement, on a buffer that
-repair_design had put inside u_qsched3 (run 27). With a longer legalisation
-reach (371a058) and the global-route step bringing every branch up to the
-latest one (59036ed), the top was then built by hand from placement to GDS
-(run 28). A sign-off run of part of its checks passed all eleven of them:
-setup +0.146 ns, hold +0.0017 ns at FF, port-register skew 27.7 ps, worst
-slew 309.9 ps and IR drop 0.93/1.30%. A second part passed LVS,
-equivalence, crossings, gatesim and nine more checks. Its DRC, bench,
-mutants, faults, record and the own checks have not been run, and no make
-signoff has run on this flow yet. Commit 79f5b3d stops the stage hashes from taking
-in a level's own finished results, which had made a warm rebuild start
-again from the floorplan. The bench gained two cases
-(commit 640de60) that catch three mutants that survived run 21's draws, checked by signoff's
-bench, coverage, mutants and gatesim checks at each level and faults at the
-top. CI passes lock, design, bench, coverage, mutants, the early checks of
-every level, the queue scheduler's flow through global placement with its
-target check, and the four-state check.
+**Status: release 1.0, signed off.** One `make signoff NUM_CORES=4` on
+commit 0416946, from a build folder created empty for it on a new machine
+(runs 31 to 33, record r17), took 4 h 59 min on 15 cores and exited with
+status 0. mcs_frontend (run 31), mcs_qsched (run 32) and mcs_top (run 33)
+each gave SIGNOFF PASS, and every own check passed: xcheck, proofs and
+proofs-bad, model, scan and scan-bad, checks, maps, flat timing in func,
+bist and shift at SS and FF, bist-gl, flat-bad and bist-gl-bad. `make
+handoff RUN=33` then built every hand-off view in 6 min 19 s (66 files in
+MANIFEST.csv). The commits after 0416946 change only the documents and the
+run records; the release note (doc/release.rst) gives the contents, the
+figures with their runs, and the open items. Open at 1.0: hold at the scan
+inputs of u_qsched0 is thin (+0.7 ps in flat timing at FF), the beat-slot 3
+proof rests on assumptions read from the top's RTL, the flow is not
+bit-repeatable at the clock-tree stage (record r16), and the SRAMs are
+abstract macros with typical-only views.
 
 ## Targets and results
 
@@ -55,22 +35,22 @@ sign-off run are signoff's, on extracted parasitics.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.037 ns, mcs_frontend +0.165 ns, mcs_top +0.111 ns; flat +0.058 ns | 24, 23, 25; make flat on them (r16) | met |
-| Hold at FF | >= 0 | mcs_qsched +0.0052 ns, mcs_frontend +0.0065 ns (runs 24, 23); mcs_top -0.0089 ns into sub-channel 2's write-data registers and -0.0026 ns at SS on rdc_fill_data[4] (run 25), +0.0011 ns in run 21; flat -16.7 ps (run 25) | 24, 23, 25; make flat on them (r16) | missed at the top in run 25 |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 38.0 ps, mcs_frontend 14.7 ps (runs 24, 23); mcs_top 74.2 ps at dfi2_wrdata (run 25), 27.2 ps in run 21 | 24, 23, 25 | missed at the top in run 25 |
-| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 19 to 21 | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together | runs 19 to 21; make bist-gl on them (r15) | met |
-| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 20, 19 | met within 1 point |
-| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 21 | met |
-| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.4% mcs_top | make checks on 20, 19, 21 | met |
-| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by make checks | 19, 20, 21 | met |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 19 to 21 | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.30%; at most 2.18% top and partition together | 20, 19, 21 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% (mcs_qsched), 96.7% and 95% (mcs_frontend), 96.7% and 95% (mcs_top) | 20, 19, 21 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | 19 to 21 | met |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.033 ns, mcs_frontend +0.165 ns, mcs_top +0.145 ns; flat +0.045 ns | 32, 31, 33; make flat on them | met |
+| Hold at FF | >= 0 | mcs_qsched +0.0052 ns, mcs_frontend +0.0065 ns, mcs_top +0.0032 ns; flat +0.0007 ns at scan_in[17] into u_qsched0 | 32, 31, 33; make flat on them | met, thin at the scan inputs |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 45.1 ps, mcs_frontend 17.7 ps, mcs_top 25.4 ps | 32, 31, 33 | met |
+| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 31 to 33 | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone | runs 31 to 33; make bist-gl on them | met |
+| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 32, 31 | met within 1 point |
+| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 33 | met |
+| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.8% mcs_top | make checks on 32, 31, 33 | met |
+| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by make checks | 31, 32, 33 | met |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 31 to 33 | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.30%; at most 2.18% top and partition together (VSS) | 32, 31, 33 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top); the three survivors of the draws proved equal in behaviour by make proofs | 32, 31, 33 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | 31 to 33 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
-| Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 13, 17 | met |
-| Placed cells | about 117,000 | 184,778 in the last pass; the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 11, 10, 13 | plan corrected |
+| Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 33 | met |
+| Placed cells | about 117,000 | 182,622 (23,670 mcs_frontend, 4 x 36,426 mcs_qsched, 13,248 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 31, 32, 33 | plan corrected |
 
 The run records under runs/ give the causes and fixes behind each figure.
 
@@ -131,9 +111,9 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 9 min 37 s on commit 14136b9 (10 passed,
-0 failed) on an otherwise idle machine, and the queue scheduler's flow
-through global placement (426 s) was its longest step.
+an empty folder a CI run took 11 min 2 s on commit 0416946 (12 passed,
+0 failed), on a new machine and beside the first hour of make signoff; the
+top's function checks (574 s) were its longest step.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

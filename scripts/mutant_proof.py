@@ -7,6 +7,7 @@
 # tool's own verdict line. A counterexample, an unproven cell, an error, a
 # time-out or a changed line not found exactly once fails.
 import argparse
+import glob
 import json
 import os
 import re
@@ -40,6 +41,31 @@ BEATS_PROOF = {
     "top": "mcs_fe_beats_miter",
     "mode": "prove",
     "depth": 4,
+    "engine": "smtbmc yices",
+    "multiclock": True,
+}
+
+# The top's RTL with the front end whole. The queue schedulers and the SRAM
+# macros are black boxes whose outputs are cut free ($anyseq), so nothing is
+# assumed of them.
+TOP_CUT = ["mcs_qsched", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64",
+           "fakeregfile_64x64"]
+TOP_SOURCES = (["rtl/mcs_pkg.sv"]
+               + sorted(os.path.relpath(path, ROOT)
+                        for path in glob.glob(os.path.join(ROOT, "rtl", "*.sv"))
+                        if not path.endswith("mcs_pkg.sv"))
+               + ["tb/models/asap7_icg.sv", "tb/models/mcs_sram_fault_pkg.sv"]
+               + [f"tb/models/{name}.sv" for name in TOP_CUT[1:]]
+               + ["tests/proofs/mcs_top_fe_env.sv"])
+TOP_PROOF = {
+    "method": "sby",
+    "reader": "read_slang",
+    "read_args": " ".join(f"--blackboxed-module {name}" for name in TOP_CUT),
+    "script": ["cutpoint -blackbox"],
+    "prelude": [FORMAL_CLOCK],
+    "sources": TOP_SOURCES,
+    "top": "mcs_top_fe_env",
+    "mode": "prove",
     "engine": "smtbmc yices",
     "multiclock": True,
 }
@@ -103,6 +129,22 @@ PROOFS = {
         "about": "mcs_frontend survivor, rtl/mcs_fe_beats.sv:70 in u_beats.g_slot[3], beat_q_valid stuck at 1 in the gate enable",
         "defines": ["CROSS_INVARIANTS", "PAIRED_POPS"],
     }),
+    # the slot 3 proof's assumptions, proved on the top's RTL: beats arrive
+    # two cycles after wdat_ready and not after a reset cycle, beat_pop only
+    # with beat_ready, and the dispatch rule of PAIRED_POPS (a step is half a
+    # clock cycle under multiclock)
+    "top_beat_surroundings": dict(TOP_PROOF, **{
+        "about": "assumptions of frontend_beat_slot3, on the mcs_top RTL",
+        "defines": ["ENV_BEATS"],
+        "depth": 8,
+    }),
+    # and its start: with rst_n low for 16 cycles at power-up, the beat buffer
+    # is in reset with no beat arriving at cycles 8 and 9
+    "top_beat_reset": dict(TOP_PROOF, **{
+        "about": "power-up reset of frontend_beat_slot3, on the mcs_top RTL",
+        "defines": ["RESET_START"],
+        "depth": 24,
+    }),
 }
 
 
@@ -164,7 +206,7 @@ def prove_sby(proof, changed, rtl_change, rtl_changed, folder, settings):
     defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
     names = " ".join(os.path.basename(path) for path in sources)
     if proof["reader"] == "read_slang":
-        reads = [f"read_slang {defines} {names} --top {proof['top']}"]
+        reads = [f"read_slang {defines} {proof.get('read_args', '')} {names} --top {proof['top']}"]
     else:
         reads = [f"{proof['reader']} {defines} {os.path.basename(path)}" for path in sources]
     lines = ["[options]", f"mode {settings['mode']}", f"depth {settings['depth']}"]
@@ -173,7 +215,8 @@ def prove_sby(proof, changed, rtl_change, rtl_changed, folder, settings):
     lines += ["", "[engines]", settings["engine"], "", "[script]"]
     lines += [f"read_verilog -formal {os.path.basename(path)}" for path in prelude]
     lines += reads
-    lines += [f"prep -top {proof['top']}", "", "[files]"] + prelude + sources + [""]
+    lines += [f"prep -top {proof['top']}"] + proof.get("script", [])
+    lines += ["", "[files]"] + prelude + sources + [""]
     with open(os.path.join(folder, "proof.sby"), "w") as handle:
         handle.write("\n".join(lines))
 

@@ -90,11 +90,16 @@ ECO_SCRIPT = $(if $(filter mcs_qsched mcs_top,$(LEVEL)),flow/scripts/eco_vt.tcl)
 # register branches back together on the extracted routes.
 ECO_SKEW_SCRIPT = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/eco_skew.tcl)
 
+# Last, the top repairs hold on the extracted routes, since the branch step
+# moves register branches after the last hold repair (run 36), and routes
+# only the new buffers.
+ECO_HOLD_SCRIPT = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/eco_hold.tcl)
+
 # Tcl that the top's hooks source, which the stages' hashes would miss
 LEVEL_TCL_LIBS = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/clock_branches.tcl flow/scripts/grt_post.tcl)
 
 flow-final: flow-route
-	$(STAGE) final --after route --orfs-stage final --files $(ECO_SCRIPT) $(ECO_SKEW_SCRIPT) $(LEVEL_TCL_LIBS) --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \
+	$(STAGE) final --after route --orfs-stage final --files $(ECO_SCRIPT) $(ECO_SKEW_SCRIPT) $(ECO_HOLD_SCRIPT) $(LEVEL_TCL_LIBS) --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f $(FLOW_MK) LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) NUM_CORES=$(NUM_CORES) flow-final-steps
 
 .PHONY: flow-final-steps
@@ -107,6 +112,10 @@ ifneq ($(ECO_SCRIPT),)
 ifneq ($(ECO_SKEW_SCRIPT),)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SKEW_SCRIPT) RUN_LOG_NAME_STEM=6_eco_skew
 	grep -q "FLW-0998" $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/6_eco_skew.log
+endif
+ifneq ($(ECO_HOLD_SCRIPT),)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_HOLD_SCRIPT) RUN_LOG_NAME_STEM=6_eco_hold
+	grep -q "FLW-098[14]" $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/6_eco_hold.log
 endif
 	$(ORFS) do-6_report do-gds
 endif

@@ -650,15 +650,18 @@ and every own check passed. Table 17 lists what stands open or thin.
    * - Mutant survivors
      - three survivors of signoff's draws (the queue scheduler's tRRD
        decrement, the front end's miss_room sum bit 0 and its beat-slot 3
-       clock-gate enable) are proved equal in behaviour by make proofs; the
-       beat-slot 3 proof assumes the front end's inputs as the top's RTL
-       drives them, which is not proved at the top
+       clock-gate enable) are proved equal in behaviour by make proofs; what
+       the beat-slot 3 proof assumes of the front end's inputs is proved on
+       the top's RTL, in functional mode (test_mode low) and after the
+       power-up reset of section 2.2
      - none at the ports
    * - Repeatability
-     - the clock-tree stage can write another database from the same
-       inputs (record r16), so a rebuild may differ from runs 31 to 33 in
-       the last digits
-     - none once signed off; a rebuilt block is signed off again
+     - the queue scheduler's clock-tree stage writes one of two databases
+       from the same inputs (records r16 and r18); a top built on the
+       second failed sign-off twice (runs 25 and 36), so a rebuild is not
+       certain to repeat runs 31 to 33
+     - none for the hand-off views of run 33, which are signed off; a
+       rebuilt block must be signed off again before it replaces them
    * - SRAM views
      - the SRAMs are abstract macros with typical-only views and simulation
        models; power and IR figures are estimates

@@ -80,9 +80,29 @@ BIST 5,126 cycles on the final netlists.
 
 - Hold at the scan inputs of u_qsched0 is thin: +0.7 ps in flat timing at FF.
 - The beat-slot 3 mutant proof assumes the front end's inputs as the top's
-  RTL drives them; that is not proved at the top.
+  RTL drives them; that is not proved at the top (closed after 1.0,
+  section 4).
 - The clock-tree stage is not bit-repeatable, so a rebuild can differ in the
   last digits (record r16).
 - The SRAMs are abstract macros with typical-only views; power and IR are
   estimates.
 - Refresh stops across a core reset (integration notes, section 8).
+
+4 After 1.0
+===========
+
+- A second ``make signoff`` from an empty build folder on the release
+  commit (runs 34 to 36, record r18) did not repeat runs 31 to 33. The
+  queue scheduler's clock-tree stage wrote the other of its two databases,
+  and the top built on it failed sign-off on hold (-2.9 ps at FF) and on
+  the setup record (+61 ps against +146 ps). The hand-off views of run 33
+  stay the signed-off ones. The item "not bit-repeatable" above is
+  therefore worse than the last digits: a rebuild can fail.
+- ``make proofs`` now proves the beat-slot 3 proof's assumptions on the
+  top's RTL, in functional mode and after the power-up reset of the
+  integration notes, section 2.2. That open item is closed.
+- The top's final stage repairs hold on its extracted routes
+  (flow/mcs_top/eco_hold.tcl). On run 36's database (run 39, record r18)
+  signoff's hold went from -2.9 to +9.7 ps and flat timing passed in every
+  mode (+2.6 ps of hold at FF); the setup record still fails, and no whole
+  sign-off run or make signoff has run with it yet.

@@ -51,4 +51,10 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 31  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r17
 32  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r17
 33  mcs_top      make signoff, PASS       +0.145   0.000    +0.0032   0        0   700.24 x 135.6 um            r17
+34  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r18
+35  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0065   0        0   14,172 um2, 51.46%           r18
+36  mcs_top      make signoff, FAIL       +0.061   0.000    -0.0029   0        0   700.24 x 135.6 um            r18
+37  mcs_top      hold ECO 5 ps, on 36     +0.062   0.000    +0.0049   \-       \-  700.24 x 135.6 um            r18
+38  mcs_top      hold ECO 10 ps, on 36    +0.063   0.000    +0.0097   \-       \-  700.24 x 135.6 um            r18
+39  mcs_top      final stage with ECO     +0.063   0.000    +0.0097   0        \-  700.24 x 135.6 um            r18
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

@@ -10,21 +10,37 @@ full scan.
 
 ![Routed top level with its five partitions, run 33](runs/mcs_top_routed_run33.png)
 
-**Status: release 1.0, signed off.** One `make signoff NUM_CORES=4` on
-commit 0416946, from a build folder created empty for it on a new machine
-(runs 31 to 33, record r17), took 4 h 59 min on 15 cores and exited with
-status 0. mcs_frontend (run 31), mcs_qsched (run 32) and mcs_top (run 33)
-each gave SIGNOFF PASS, and every own check passed: xcheck, proofs and
-proofs-bad, model, scan and scan-bad, checks, maps, flat timing in func,
-bist and shift at SS and FF, bist-gl, flat-bad and bist-gl-bad. `make
-handoff RUN=33` then built every hand-off view in 6 min 19 s (66 files in
-MANIFEST.csv). The commits after 0416946 change only the documents and the
-run records; the release note (doc/release.rst) gives the contents, the
-figures with their runs, and the open items. Open at 1.0: hold at the scan
-inputs of u_qsched0 is thin (+0.7 ps in flat timing at FF), the beat-slot 3
-proof rests on assumptions read from the top's RTL, the flow is not
-bit-repeatable at the clock-tree stage (record r16), and the SRAMs are
-abstract macros with typical-only views.
+**Status: release 1.0 was signed off, and a clean rebuild of it fails at
+the top.** Release 1.0 is commit cc3a6a9 (tag release-1.0). One `make
+signoff NUM_CORES=4` on commit 0416946, whose flow, RTL and constraints it
+carries, from a build folder created empty for it on a new machine (runs 31
+to 33, record r17), took 4 h 59 min on 15 cores and exited with status 0:
+mcs_frontend (run 31), mcs_qsched (run 32) and mcs_top (run 33) each gave
+SIGNOFF PASS, and every own check passed. `make handoff RUN=33` then built
+every hand-off view in 6 min 19 s (66 files in MANIFEST.csv); the release
+note (doc/release.rst) gives the contents, the figures with their runs, and
+the open items.
+
+A second `make signoff NUM_CORES=4` from an empty folder, on cc3a6a9 with
+signoff 1.6d (runs 34 to 36, record r18), did not repeat it. mcs_frontend
+(run 34) repeated run 31 to the last digit and mcs_qsched (run 35) passed,
+but the queue scheduler's clock-tree stage wrote the other of its two
+databases (record r16), and the top built on it (run 36) gave SIGNOFF FAIL:
+hold -2.9 ps at FF on a scan link between two register branches, and setup
++61 ps against the recorded +146 ps (the record allows 22 ps). Flat timing
+missed hold at FF by 4.6 ps. The figures below are those of runs 31 to 33.
+
+Since the release, `make proofs` also proves the beat-slot 3 proof's
+assumptions on the top's RTL, and the top's final stage repairs hold on its
+extracted routes after the branch step (flow/mcs_top/eco_hold.tcl). With
+it, run 36's top (run 39) has signoff hold +9.7 ps at FF and passes flat
+timing in every mode (hold +2.6 ps at FF), but it still fails the setup
+record (+62.5 ps against +146 ps), and it has had no whole sign-off run and
+no make signoff. Open: the flow does
+not repeat a level from the same inputs, so a clean make signoff passes
+only on some builds; hold at the scan inputs of u_qsched0 is thin (+0.7 ps
+in flat timing at FF in runs 31 to 33); and the SRAMs are abstract macros
+with typical-only views.
 
 ## Targets and results
 
@@ -95,7 +111,7 @@ Layout pictures need ImageMagick's `convert`.
 | `make place` | both partitions through placement |
 | `make xcheck` | four-state check that no control output is unknown after reset (Icarus) |
 | `make model` | the Murphi models, outside CI |
-| `make proofs` | proofs that the three mutants which survive signoff's draws keep the behaviour: the queue scheduler's tRRD decrement (k-induction), the front end's miss_room bit 0 (equivalence) and its beat-slot 3 gate enable (k-induction, on two lemmas about the beat buffer and the dispatch); `make proofs-bad` passes only if each change in tests/cases/mutant_proof_cases.json is found different by a trace from reset |
+| `make proofs` | proofs that the three mutants which survive signoff's draws keep the behaviour: the queue scheduler's tRRD decrement (k-induction), the front end's miss_room bit 0 (equivalence) and its beat-slot 3 gate enable (k-induction, on two lemmas about the beat buffer and the dispatch, and on two proofs on the top's RTL that its assumptions about the front end's surroundings and power-up reset hold); `make proofs-bad` passes only if each change in tests/cases/mutant_proof_cases.json is found different by a trace from reset |
 | `make scan` | shift simulation through every chain of each level's final netlist, the top flat with both partitions, and the list of sequential cells on no chain with their reasons; `make scan-bad` must fail on a netlist with two scan inputs swapped and on one with a flop taken off its chain |
 | `make bist-gl` | BIST over the register ring on the final netlists of all levels together, a clean run and one stuck bit in each partition; `bist-gl-bad` must fail |
 | `make cells` | cells of each level by unit and by placement step, into doc/cells.rst |
@@ -111,9 +127,9 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 11 min 2 s on commit 0416946 (12 passed,
-0 failed), on a new machine and beside the first hour of make signoff; the
-top's function checks (574 s) were its longest step.
+an empty folder a CI run took 11 min 14 s on commit ec84083 (12 passed,
+0 failed), in a fresh clone with an empty HOME; on commit 0416946 it took
+11 min 2 s, beside the first hour of make signoff.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

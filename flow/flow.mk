@@ -33,6 +33,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Routing runs on more threads; the thread count is no input of a stage.
 ORFS_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS))
 
+# The clock-tree stage runs on one thread at every level. On four threads
+# the queue scheduler's stage wrote one of two databases from the same
+# placement (4 of 6 trials the second, with address randomization on or off),
+# on one thread the first in 9 of 9; the front end's was the same on one
+# and on four threads (record r19).
+CTS_CORES ?= 1
+ORFS_CTS = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(CTS_CORES),$(ORFS))
+
 STAGE = python3 flow/stage.py --work $(LEVEL_BUILD) --objects $(LEVEL_OBJECTS) --orfs "$(ORFS)"
 
 # OpenROAD with the level's resolved flow settings in its environment
@@ -67,7 +75,7 @@ flow-place: flow-check-gpl
 
 flow-cts: flow-place
 	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) $(LEVEL_FLOW_SDC) $(LEVEL_TCL_LIBS) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
-	  $(ORFS) do-4_1_cts do-4_cts
+	  $(ORFS_CTS) do-4_1_cts do-4_cts
 
 # Judged here: overflow and slack on the global routes.
 flow-grt: flow-cts

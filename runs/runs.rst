@@ -57,4 +57,7 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 37  mcs_top      hold ECO 5 ps, on 36     +0.062   0.000    +0.0049   \-       \-  700.24 x 135.6 um            r18
 38  mcs_top      hold ECO 10 ps, on 36    +0.063   0.000    +0.0097   \-       \-  700.24 x 135.6 um            r18
 39  mcs_top      final stage with ECO     +0.063   0.000    +0.0097   0        \-  700.24 x 135.6 um            r18
+40  mcs_qsched   make signoff, stopped    \-       \-       \-        \-       \-  14,172 um2                   r19
+41  mcs_qsched   clock tree, 15 trials    \-       \-       \-        \-       \-  run 40's placement           r19
+42  mcs_frontend clock tree, 3 trials     \-       \-       \-        \-       \-  run 40's placement           r19
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

@@ -106,3 +106,16 @@ BIST 5,126 cycles on the final netlists.
   signoff's hold went from -2.9 to +9.7 ps and flat timing passed in every
   mode (+2.6 ps of hold at FF); the setup record still fails, and no whole
   sign-off run or make signoff has run with it yet.
+- Since commit 72ddd51 the clock-tree stage runs on one thread at every
+  level (record r19). On several threads it wrote one of several databases
+  from the same placement, at the queue scheduler and at the top; on one
+  thread it wrote the same database on every trial. One ``make signoff
+  NUM_CORES=4`` on 72ddd51 from an empty build folder (runs 43 to 45) then
+  gave SIGNOFF PASS at every level, with every own check passing, in
+  4 h 51 min. The partitions equal runs 31 and 32 in every figure; the top has
+  setup +145.2 ps at SS and hold +9.3 ps at FF, and flat timing has hold
+  +5.3 ps at FF, so the thin hold at the scan inputs of u_qsched0 (+0.7 ps
+  in runs 31 to 33) is closed: the worst path across a boundary has
+  +8.9 ps. ``make handoff RUN=45`` then built every hand-off view from
+  that run in 5 min 36 s (66 files, 895 MB, MANIFEST.csv naming commit
+  72ddd51 and run 45).

@@ -60,4 +60,8 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 40  mcs_qsched   make signoff, stopped    \-       \-       \-        \-       \-  14,172 um2                   r19
 41  mcs_qsched   clock tree, 15 trials    \-       \-       \-        \-       \-  run 40's placement           r19
 42  mcs_frontend clock tree, 3 trials     \-       \-       \-        \-       \-  run 40's placement           r19
+43  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r19
+44  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r19
+45  mcs_top      make signoff, PASS       +0.145   0.000    +0.0093   0        0   700.24 x 135.6 um            r19
+46  mcs_top      clock tree, 3 trials     \-       \-       \-        \-       \-  run 45's placement           r19
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

@@ -8,39 +8,38 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 33](runs/mcs_top_routed_run33.png)
+![Routed top level with its five partitions, run 45](runs/mcs_top_routed_run45.png)
 
-**Status: release 1.0 was signed off, and a clean rebuild of it fails at
-the top.** Release 1.0 is commit cc3a6a9 (tag release-1.0). One `make
-signoff NUM_CORES=4` on commit 0416946, whose flow, RTL and constraints it
-carries, from a build folder created empty for it on a new machine (runs 31
-to 33, record r17), took 4 h 59 min on 15 cores and exited with status 0:
-mcs_frontend (run 31), mcs_qsched (run 32) and mcs_top (run 33) each gave
-SIGNOFF PASS, and every own check passed. `make handoff RUN=33` then built
-every hand-off view in 6 min 19 s (66 files in MANIFEST.csv); the release
-note (doc/release.rst) gives the contents, the figures with their runs, and
-the open items.
+**Status: every level signed off by one make signoff from a clean
+checkout.** One `make signoff NUM_CORES=4` on commit 72ddd51, from a build
+folder created empty for it on a new machine (runs 43 to 45, record r19),
+took 4 h 51 min on 15 cores and exited with status 0: mcs_frontend (run 43),
+mcs_qsched (run 44) and mcs_top (run 45) each gave SIGNOFF PASS, every own
+check passed, and flat timing passed in func, bist and shift at SS and FF.
+The figures below are those of runs 43 to 45 and of the own checks on
+them. `make handoff RUN=45` then built every hand-off view in 5 min 36 s
+(66 files in MANIFEST.csv). signoff/pending lists nothing.
 
-A second `make signoff NUM_CORES=4` from an empty folder, on cc3a6a9 with
-signoff 1.6d (runs 34 to 36, record r18), did not repeat it. mcs_frontend
-(run 34) repeated run 31 to the last digit and mcs_qsched (run 35) passed,
-but the queue scheduler's clock-tree stage wrote the other of its two
-databases (record r16), and the top built on it (run 36) gave SIGNOFF FAIL:
-hold -2.9 ps at FF on a scan link between two register branches, and setup
-+61 ps against the recorded +146 ps (the record allows 22 ps). Flat timing
-missed hold at FF by 4.6 ps. The figures below are those of runs 31 to 33.
+Release 1.0 is commit cc3a6a9 (tag release-1.0), signed off by runs 31 to
+33 (record r17). A second clean build of it (runs 34 to 36, record r18)
+failed at the top, because the clock-tree stage wrote one of several
+databases from the same inputs when it ran on more than one thread: at the
+queue scheduler two sector-beat flip-flops mirrored one way or the other,
+and the top built on the other database lost 85 ps of setup. Since 72ddd51
+the tree stage runs on one thread at every level: there the queue
+scheduler's stage wrote the same database in 9 of 9 trials and the top's in
+2 of 2, where on several threads each had more than one outcome (runs 41,
+42 and 46). The top's final stage
+also repairs hold on its extracted routes (flow/mcs_top/eco_hold.tcl), and
+`make proofs` proves the beat-slot 3 proof's assumptions on the top's RTL.
 
-Since the release, `make proofs` also proves the beat-slot 3 proof's
-assumptions on the top's RTL, and the top's final stage repairs hold on its
-extracted routes after the branch step (flow/mcs_top/eco_hold.tcl). With
-it, run 36's top (run 39) has signoff hold +9.7 ps at FF and passes flat
-timing in every mode (hold +2.6 ps at FF), but it still fails the setup
-record (+62.5 ps against +146 ps), and it has had no whole sign-off run and
-no make signoff. Open: the flow does
-not repeat a level from the same inputs, so a clean make signoff passes
-only on some builds; hold at the scan inputs of u_qsched0 is thin (+0.7 ps
-in flat timing at FF in runs 31 to 33); and the SRAMs are abstract macros
-with typical-only views.
+Open: one clean build on 72ddd51 has passed, not yet two; the stages
+other than the tree stage run on several threads and were seen to repeat
+(runs 31 and 43, 32 and 44 agree in every figure), which is not a proof
+that they always do. The SRAMs are abstract macros with typical-only
+views, so power and IR are estimates. Refresh stops across a core reset
+(integration notes, section 8). signoff counts the three survivors of its
+mutant draws, which make proofs shows to be equal in behaviour.
 
 ## Targets and results
 
@@ -51,22 +50,22 @@ sign-off run are signoff's, on extracted parasitics.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.033 ns, mcs_frontend +0.165 ns, mcs_top +0.145 ns; flat +0.045 ns | 32, 31, 33; make flat on them | met |
-| Hold at FF | >= 0 | mcs_qsched +0.0052 ns, mcs_frontend +0.0065 ns, mcs_top +0.0032 ns; flat +0.0007 ns at scan_in[17] into u_qsched0 | 32, 31, 33; make flat on them | met, thin at the scan inputs |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 45.1 ps, mcs_frontend 17.7 ps, mcs_top 25.4 ps | 32, 31, 33 | met |
-| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 31 to 33 | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone | runs 31 to 33; make bist-gl on them | met |
-| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 32, 31 | met within 1 point |
-| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 33 | met |
-| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.8% mcs_top | make checks on 32, 31, 33 | met |
-| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by make checks | 31, 32, 33 | met |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 31 to 33 | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.30%; at most 2.18% top and partition together (VSS) | 32, 31, 33 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top); the three survivors of the draws proved equal in behaviour by make proofs | 32, 31, 33 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | 31 to 33 | met |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.033 ns, mcs_frontend +0.165 ns, mcs_top +0.145 ns; flat +0.045 ns | 44, 43, 45; make flat on them | met |
+| Hold at FF | >= 0 | mcs_qsched +0.0052 ns, mcs_frontend +0.0065 ns, mcs_top +0.0093 ns; flat +0.0053 ns, on a scan link inside each mcs_qsched, and +0.0089 ns across the boundaries | 44, 43, 45; make flat on them | met |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 45.1 ps, mcs_frontend 17.7 ps, mcs_top 25.7 ps | 44, 43, 45 | met |
+| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 43 to 45 | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone | runs 43 to 45; make bist-gl on them | met |
+| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 44, 43 | met within 1 point |
+| Channels between partitions | at most 12 um | 10.01 um widest | make checks on 45 | met |
+| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.8% mcs_top | make checks on 44, 43, 45 | met |
+| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by make checks | 43, 44, 45 | met |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 43 to 45 | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.30%; at most 2.17% top and partition together (VSS at u_qsched3) | 44, 43, 45 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top); the three survivors of the draws proved equal in behaviour by make proofs | 44, 43, 45 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | 43 to 45 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
-| Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 33 | met |
-| Placed cells | about 117,000 | 182,622 (23,670 mcs_frontend, 4 x 36,426 mcs_qsched, 13,248 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 31, 32, 33 | plan corrected |
+| Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 45 | met |
+| Placed cells | about 117,000 | 182,674 (23,670 mcs_frontend, 4 x 36,426 mcs_qsched, 13,300 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 43, 44, 45 | plan corrected |
 
 The run records under runs/ give the causes and fixes behind each figure.
 

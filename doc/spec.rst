@@ -334,6 +334,16 @@ standard mode each sub-channel drives its port in its window of alternate
 cycles. When both sub-channels of a pair nominate, each gets half the slots.
 The mode changes only while the block is frozen.
 
+Each allocator grants on its own copy of CTRL.EFFICIENCY, loaded one cycle
+after the register, so a written mode takes effect at the allocators one
+cycle after the write, and the CTRL read-back shows it one cycle before. The
+copy sits beside the allocator, so the path from the register across the
+die carries the bit alone. All of an allocator's grant and port logic reads
+the same copy, so each cycle's grants follow one mode. The testbench's PHY
+checks every command against the mode that the bench wrote: in efficiency
+mode no command on an odd port, in standard mode each port's own target and
+slot parity.
+
 2.5 Metadata reads
 ------------------
 

@@ -73,9 +73,14 @@ flow-place: flow-check-gpl
 	$(STAGE) place --after check-gpl --orfs-stage place --outputs $(LEVEL_RESULTS)/3_place.odb -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# TREE_ORIENT_<level> names a file of instance orientations that the tree
+# stage sets after its mirroring step (cts_post.tcl), to build the level on
+# a chosen one of the stage's outcomes; none is set in the flow (record r20).
+TREE_ORIENT = $(TREE_ORIENT_$(LEVEL))
+
 flow-cts: flow-place
-	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) $(LEVEL_FLOW_SDC) $(LEVEL_TCL_LIBS) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
-	  $(ORFS_CTS) do-4_1_cts do-4_cts
+	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) $(LEVEL_FLOW_SDC) $(LEVEL_TCL_LIBS) $(TREE_ORIENT) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
+	  env MCS_TREE_ORIENT=$(if $(TREE_ORIENT),$(abspath $(TREE_ORIENT))) $(ORFS_CTS) do-4_1_cts do-4_cts
 
 # Judged here: overflow and slack on the global routes.
 flow-grt: flow-cts

@@ -6,7 +6,7 @@ module mcs_top_allocator
 (
   input  logic              clk,
   input  logic              rst,
-  input  logic              efficiency,
+  input  logic              efficiency,       // CTRL.EFFICIENCY at the registers
   input  logic              slot_odd,
 
   // nomination of sub-channel 2p
@@ -43,6 +43,21 @@ module mcs_top_allocator
 );
 
   // ---------------------------------------------------------------------------
+  // Mode copy
+  // ---------------------------------------------------------------------------
+  // The mode register sits with the other registers, far from this allocator
+  // (its path across the die set the top's setup slack). Each allocator keeps
+  // a copy one cycle behind it, placed beside the grant logic, and all of its
+  // logic reads the copy alone, so a written mode takes effect here one cycle
+  // after the write (Design specification, section 2.4). keep holds each
+  // copy in its own allocator against any merge of equal flip-flops.
+  (* keep *) logic mode_efficiency;
+
+  always_ff @(posedge clk) begin
+    mode_efficiency <= efficiency;
+  end
+
+  // ---------------------------------------------------------------------------
   // Grant decision
   // ---------------------------------------------------------------------------
   // A sub-channel granted at the last edge still shows its old nominee, so it
@@ -59,7 +74,7 @@ module mcs_top_allocator
 
   // The next cycle is even when the current one is odd.
   always_comb begin
-    if (efficiency) begin
+    if (mode_efficiency) begin
       pick_odd        = odd_candidate && (!even_candidate || !last_odd);
       even_grant_next = even_candidate && !pick_odd;
       odd_grant_next  = pick_odd;
@@ -78,7 +93,7 @@ module mcs_top_allocator
     end else begin
       even_grant <= even_grant_next;
       odd_grant  <= odd_grant_next;
-      if (efficiency && (even_grant_next || odd_grant_next)) begin
+      if (mode_efficiency && (even_grant_next || odd_grant_next)) begin
         last_odd <= pick_odd;
       end
     end
@@ -91,8 +106,8 @@ module mcs_top_allocator
   logic even_port_load;
   logic odd_port_load;
 
-  assign even_port_load = even_grant_next || (efficiency && odd_grant_next);
-  assign odd_port_load  = !efficiency && odd_grant_next;
+  assign even_port_load = even_grant_next || (mode_efficiency && odd_grant_next);
+  assign odd_port_load  = !mode_efficiency && odd_grant_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin

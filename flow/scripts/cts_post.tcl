@@ -122,6 +122,46 @@ repair_timing_helper -max_buffer_percent 60
 
 detailed_placement
 optimize_mirroring
+
+# ---------------------------------------------------------------- orientation
+# The mirroring step breaks ties between equal wire lengths in an order that
+# follows the memory addresses of the nets, so the same placement can leave
+# a few flip-flops mirrored either way (record r20). MCS_TREE_ORIENT, empty
+# in the flow, names a file of instance and orientation pairs that are set
+# here, which builds a level on a chosen one of those outcomes.
+if {[info exists ::env(MCS_TREE_ORIENT)] && $::env(MCS_TREE_ORIENT) ne ""} {
+  set handle [open $::env(MCS_TREE_ORIENT)]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2} {
+      utl::error FLW 964 "cts_post.tcl: unparsed line in $::env(MCS_TREE_ORIENT): $line"
+    }
+    lassign $line name orient
+    # a bus bit's name is kept with its brackets escaped
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 965 "cts_post.tcl: no instance $name for $::env(MCS_TREE_ORIENT)"
+    }
+    set was [$inst getOrient]
+    set mirror [dict get {R0 MY MY R0 MX R180 R180 MX} $was]
+    if {$orient ne $was && $orient ne $mirror} {
+      utl::error FLW 966 "cts_post.tcl: $name is $was, and $orient is not it or its mirror $mirror"
+    }
+    $inst setLocationOrient $orient
+    utl::info FLW 967 "cts_post.tcl: $name $was -> $orient"
+    incr count
+  }
+  close $handle
+  if {!$count} {
+    utl::error FLW 968 "cts_post.tcl: $::env(MCS_TREE_ORIENT) names no instance"
+  }
+}
+
 check_placement -verbose
 
 # cells added by repair join the supplies

@@ -82,6 +82,12 @@ flow-cts: flow-place
 	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) $(LEVEL_FLOW_SDC) $(LEVEL_TCL_LIBS) $(TREE_ORIENT) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \
 	  env MCS_TREE_ORIENT=$(if $(TREE_ORIENT),$(abspath $(TREE_ORIENT))) $(ORFS_CTS) do-4_1_cts do-4_cts
 
+# The tree stage alone on a level's placement, outside the stage chain and
+# its stamps, for trials on one placement (flow/tree_trial.sh, record r20).
+.PHONY: flow-cts-trial
+flow-cts-trial:
+	env MCS_TREE_ORIENT=$(if $(TREE_ORIENT),$(abspath $(TREE_ORIENT))) $(ORFS_CTS) do-4_1_cts
+
 # Judged here: overflow and slack on the global routes.
 flow-grt: flow-cts
 	$(STAGE) grt --after cts --orfs-stage grt --files $(LEVEL_TCL_LIBS) --outputs $(LEVEL_RESULTS)/5_1_grt.odb -- \

@@ -73,10 +73,12 @@ flow-place: flow-check-gpl
 	$(STAGE) place --after check-gpl --orfs-stage place --outputs $(LEVEL_RESULTS)/3_place.odb -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# TREE_ORIENT_<level> names a file of instance orientations that the tree
-# stage sets after its mirroring step (cts_post.tcl), to build the level on
-# a chosen one of the stage's outcomes; none is set in the flow (record r20).
-TREE_ORIENT = $(TREE_ORIENT_$(LEVEL))
+# MCS_TREE_ORIENT_<level> names a file of instance orientations that the
+# tree stage sets after its mirroring step (cts_post.tcl), to build the
+# level on a chosen one of the stage's outcomes; none is set in the flow
+# (record r20). The file counts in the tree stage's hash alone, and the
+# MCS_ name keeps the setting out of every other stage's.
+TREE_ORIENT = $(MCS_TREE_ORIENT_$(LEVEL))
 
 flow-cts: flow-place
 	$(STAGE) cts --after place --orfs-stage cts --files $(LEVEL_SDC) $(LEVEL_FLOW_SDC) $(LEVEL_TCL_LIBS) $(TREE_ORIENT) --outputs $(LEVEL_RESULTS)/4_cts.odb -- \

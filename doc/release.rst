@@ -1,12 +1,14 @@
 .. ============================================================================
-.. release.rst : release note of Pontedera-MCS 1.0
+.. release.rst : release notes of Pontedera-MCS
 .. ============================================================================
 
 ================================
 Pontedera-MCS release 1.0 notes
 ================================
 
-Release 1.0 is tagged ``release-1.0``; its design files are those of commit 0416946, and the commits after it change only documents and run records. Its figures come
+Release 1.0 is commit cc3a6a9; no release tag is kept in the repository,
+so a release is named by its commit. Its design files are those of commit
+0416946, and the commits after it change only documents and run records. Its figures come
 from one ``make signoff NUM_CORES=4`` on that commit, from a build folder
 created empty for it on a new machine: runs 31 (mcs_frontend), 32
 (mcs_qsched) and 33 (mcs_top) of the run table, record r17. The run took
@@ -83,7 +85,8 @@ BIST 5,126 cycles on the final netlists.
   RTL drives them; that is not proved at the top (closed after 1.0,
   section 4).
 - The clock-tree stage is not bit-repeatable, so a rebuild can differ in the
-  last digits (record r16).
+  last digits (record r16). A second build of release 1.0 failed (runs 34
+  to 36, section 4).
 - The SRAMs are abstract macros with typical-only views; power and IR are
   estimates.
 - Refresh stops across a core reset (integration notes, section 8).
@@ -119,3 +122,33 @@ BIST 5,126 cycles on the final netlists.
   +8.9 ps. ``make handoff RUN=45`` then built every hand-off view from
   that run in 5 min 36 s (66 files, 895 MB, MANIFEST.csv naming commit
   72ddd51 and run 45).
+
+5 Release 1.0.1, not released
+=============================
+
+Release 1.0.1 was to be the commit whose clean ``make signoff`` signs off
+every level with the top independent of the queue scheduler's tree
+database. It is not released: runs 47 to 49 (record r20), one
+``make signoff NUM_CORES=4`` on commit 1268408 from an empty build folder,
+gave SIGNOFF PASS at mcs_frontend and mcs_qsched and SIGNOFF FAIL at
+mcs_top on the setup record (+0.069 ns against +0.146 ns, within
+0.022 ns), so no ``make handoff`` was run from it, and the hand-off views
+of release 1.0 (run 33) stay the signed-off ones.
+
+- The tree stage's database follows the size of the process's
+  environment, not the CPU's features or the thread count alone: on one
+  placement and one thread, environments of different sizes gave either
+  database, and masking the CPU features gave the same database as an
+  environment of the same size (run 52). The cause is in the detailed
+  placer's mirroring step, which orders nets of equal length by their
+  memory addresses; the flow cannot set it. ``MCS_TREE_ORIENT_mcs_qsched``
+  builds either database on purpose.
+- Since 1268408 each pair allocator grants on its own copy of
+  CTRL.EFFICIENCY, one cycle behind the register (specification, section
+  2.4). On the second database that took the efficiency path out of the
+  top's worst setup (+62.5 to +69.1 ps); the worst paths are now
+  u_qsched3/bist_done to u_regs/bist_result and u_sequencer/slot_odd to
+  u_allocator1, which also cross the die. The top on the first database
+  (run 54) reached +60.1 ps in the flow's own timing and stopped in the
+  hold ECO's routing (DRT-1231), so neither database's top signs off
+  against the record on this commit.

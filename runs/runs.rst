@@ -64,4 +64,12 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 44  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r19
 45  mcs_top      make signoff, PASS       +0.145   0.000    +0.0093   0        0   700.24 x 135.6 um            r19
 46  mcs_top      clock tree, 3 trials     \-       \-       \-        \-       \-  run 45's placement           r19
+47  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r20
+48  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0065   0        0   14,172 um2, 51.46%           r20
+49  mcs_top      make signoff, FAIL       +0.069   0.000    +0.0100   0        0   700.24 x 135.6 um            r20
+50  mcs_qsched   first tree, stopped      \-       \-       \-        \-       \-  14,172 um2                   r20
+51  mcs_qsched   first tree, stopped      \-       \-       \-        \-       \-  14,172 um2                   r20
+52  mcs_qsched   clock tree, 21 trials    \-       \-       \-        \-       \-  run 48's placement           r20
+53  mcs_qsched   first tree, PASS         +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r20
+54  mcs_top      final stage, DRT-1231    \-       \-       \-        \-       \-  700.24 x 135.6 um            r20
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

@@ -10,41 +10,63 @@ full scan.
 
 ![Routed top level with its five partitions, run 45](runs/mcs_top_routed_run45.png)
 
-**Status: every level signed off by one make signoff from a clean
-checkout.** One `make signoff NUM_CORES=4` on commit 72ddd51, from a build
-folder created empty for it on a new machine (runs 43 to 45, record r19),
-took 4 h 51 min on 15 cores and exited with status 0: mcs_frontend (run 43),
-mcs_qsched (run 44) and mcs_top (run 45) each gave SIGNOFF PASS, every own
-check passed, and flat timing passed in func, bist and shift at SS and FF.
-The figures below are those of runs 43 to 45 and of the own checks on
-them. `make handoff RUN=45` then built every hand-off view in 5 min 36 s
-(66 files in MANIFEST.csv). signoff/pending lists nothing.
+**Status: not signed off at the head of main.** The last `make signoff
+NUM_CORES=4` (runs 47 to 49, record r20) ran on commit 1268408 from a build
+folder created empty for it: mcs_frontend (run 47) and mcs_qsched (run 48)
+gave SIGNOFF PASS, and mcs_top (run 49) gave SIGNOFF FAIL on one item, the
+setup record: +0.069 ns against the recorded +0.146 ns, outside the
+record's 22.2 ps. Every target of the requirements that run 49 measures is
+met (setup +0.069 ns at SS, hold +0.0100 ns at FF), and flat timing on runs
+47 to 49 passed in func, bist and shift at SS and FF. The last build that
+signed off at every level is runs 43 to 45 (commit 72ddd51, record r19),
+whose figures the targets table gives.
 
-Release 1.0 is commit cc3a6a9 (tag release-1.0), signed off by runs 31 to
-33 (record r17). A second clean build of it (runs 34 to 36, record r18)
-failed at the top, because the clock-tree stage wrote one of several
-databases from the same inputs when it ran on more than one thread: at the
-queue scheduler two sector-beat flip-flops mirrored one way or the other,
-and the top built on the other database lost 85 ps of setup. Since 72ddd51
-the tree stage runs on one thread at every level: there the queue
-scheduler's stage wrote the same database in 9 of 9 trials and the top's in
-2 of 2, where on several threads each had more than one outcome (runs 41,
-42 and 46). The top's final stage
-also repairs hold on its extracted routes (flow/mcs_top/eco_hold.tcl), and
-`make proofs` proves the beat-slot 3 proof's assumptions on the top's RTL.
+What changed: the queue scheduler's clock-tree stage writes one of two
+databases from one placement, and which one follows the size of the
+process's environment, not the CPU's features (run 52, record r20): the
+detailed placer's mirroring step orders nets of equal length by their
+memory addresses. Run 48 wrote the second database on this machine on one
+thread, so one thread does not fix the outcome (the claim of record r19
+held only for its trials). Since 1268408 each pair allocator grants on a
+copy of CTRL.EFFICIENCY beside it (specification, section 2.4), which took
+the path u_regs/efficiency to u_allocator1 out of the top's worst setup;
+the worst paths on the second database are now u_qsched3/bist_done to
+u_regs/bist_result (+69.1 ps) and u_sequencer/slot_odd to u_allocator1
+(+84.0 ps), both across the die. The top built on the first database
+(run 54) reached +60.1 ps of setup in the flow's own timing and then
+stopped in its hold ECO, where the detailed router found no access point
+for a flip-flop's pin (DRT-1231), so it has no sign-off figure. `MCS_TREE_ORIENT_mcs_qsched` builds either
+database on purpose (flow/mcs_qsched/tree_first.orient and
+tree_second.orient).
 
-Open: one clean build on 72ddd51 has passed, not yet two; the stages
-other than the tree stage run on several threads and were seen to repeat
-(runs 31 and 43, 32 and 44 agree in every figure), which is not a proof
-that they always do. The SRAMs are abstract macros with typical-only
-views, so power and IR are estimates. Refresh stops across a core reset
-(integration notes, section 8). signoff counts the three survivors of its
-mutant draws, which make proofs shows to be equal in behaviour.
+## Releases
+
+No release tag is kept in the repository: a release is named by its commit.
+
+| Release | Commit | Runs that signed it off | Date | What changed |
+|---|---|---|---|---|
+| 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
+| 1.0.1 | not released | none: runs 47 to 49 on 1268408 failed the top's setup record (record r20) | | candidate: allocator copies of CTRL.EFFICIENCY, tree stage on one thread (72ddd51), the top's hold ECO, orientation setting of the tree stage |
+
+Open: the top does not yet sign off on either of the queue scheduler's
+tree databases against one record on 1268408 (run 49 failed the setup
+record, run 54 stopped in the hold ECO's routing), and release 1.0.1 has no passing make
+signoff (record r20, section "Next"). Commit 72ddd51's build (runs 43 to
+45) signed off on the first database only. The SRAMs are abstract macros
+with typical-only views, so power and IR are estimates. Refresh stops
+across a core reset (integration notes, section 8). signoff counts the
+three survivors of its mutant draws, which make proofs shows to be equal
+in behaviour.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured,
-with the run that gave it (runs/runs.rst). SS is 0.63 V and 100 C with 5% OCV
+with the run that gave it (runs/runs.rst): runs 43 to 45 on commit 72ddd51,
+the last build that signed off at every level. Runs 47 to 49 on 1268408
+(record r20) meet every target too, with the top at +0.069 ns of setup,
++0.0100 ns of hold, 13,747 placed cells and 1.29% IR drop on its worse
+rail, and flat
+timing at +33.6 ps of setup and +6.6 ps of hold. SS is 0.63 V and 100 C with 5% OCV
 and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
 sign-off run are signoff's, on extracted parasitics.
 
@@ -75,9 +97,12 @@ The RTL is frozen at commit 958c572. At the freeze the outlines are
 143.3 x 102.6 um (mcs_qsched), 91.04 x 102.6 um (mcs_frontend) and
 700.24 x 135.6 um (mcs_top), and they are goals of each level's sign-off
 configuration. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, given in its commit message. The one change since
-is commit 2ef2932, which makes a dropped refresh visible in
-QSTATUS.REFRESH_DROPPED (design review, C2).
+review or a failing test, given in its commit message. Two changes since:
+commit 2ef2932 makes a dropped refresh visible in QSTATUS.REFRESH_DROPPED
+(design review, C2), and commit 1268408 gives each pair allocator its own
+copy of CTRL.EFFICIENCY, one cycle behind the register, after the top's
+setup report of run 36 (record r18) put u_regs/efficiency to u_allocator1
+at +61 ps on the queue scheduler's second tree database.
 
 ## Layout of the repository
 
@@ -118,6 +143,8 @@ Layout pictures need ImageMagick's `convert`.
 | `make maps` | scan-chain map and map of SRAMs to BIST controllers, under build/maps |
 | `make flat` | flat timing and clock report across the levels from their sign-off runs, func, bist and shift at SS and FF, under build/flat |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then every own check |
+| `flow/tree_trial.sh LEVEL BUILD_ROOT TRIAL_ROOT [NAME=VALUE ...]` | the level's clock-tree stage again on its placement in a scratch folder, with the variables added to the environment; prints the database's MD5 and HPWL (record r20) |
+| `make signoff MCS_TREE_ORIENT_mcs_qsched=flow/mcs_qsched/tree_first.orient` | the same, with the queue scheduler built on its first tree database (tree_second.orient: the second) |
 | `make handoff RUN=N` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, IR reports and one SDC per mode of every level, the maps and the flat timing reports, under build/handoff with MANIFEST.csv |
 
 The test command is `make ci`. CI calls .ci/run, which links build/ to a new

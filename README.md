@@ -153,9 +153,9 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 9 min 25 s on commit d2d29c1 (12 passed,
+an empty folder a CI run took 11 min 29 s on commit 9a2208a (12 passed,
 0 failed), in a fresh clone with an empty HOME and nothing else running;
-on commit ec84083 it took 11 min 14 s.
+on commit d2d29c1 it took 9 min 25 s.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

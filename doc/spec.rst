@@ -344,6 +344,14 @@ checks every command against the mode that the bench wrote: in efficiency
 mode no command on an odd port, in standard mode each port's own target and
 slot parity.
 
+The slot parity, odd from the edge of the first release after reset and
+alternating every cycle, is kept in each allocator too. The sequencer sends
+only the pulse of that first release, which loads the allocator's parity
+flip-flop and nothing else; the grant and port-load logic reads the
+flip-flop beside it. The copy has the same reset and the same next state as
+the sequencer's parity, so every cycle's grants are those of a single parity
+register, and no cycle is added.
+
 2.5 Metadata reads
 ------------------
 
@@ -770,7 +778,13 @@ front end sets the length of the run at about 5,120 cycles against the limit of
 
 BIST_RESULT gives pass or fail for each macro in the order of the interface
 specification, table 12, and BIST_CYCLES the length of the last run from start
-to the last done. BIST runs at speed and is signed off as the bist mode,
+to the last done. The top registers the partitions' busy, done and fail
+outputs before it judges the end of a run, since a queue scheduler's done
+flag otherwise crosses the die and enables the result registers in the same
+cycle. STATUS.BIST_DONE and BIST_RESULT are therefore set one cycle after the
+last done at the partitions, with the fail flags of that cycle, and
+BIST_CYCLES leaves out the cycle of the start pulse, so that it still gives
+the run's length from the start to the last done at the partitions. BIST runs at speed and is signed off as the bist mode,
 apart from func, whose paths carry only the collars' input select.
 
 6 Scan

@@ -114,7 +114,7 @@ module mcs_top
   logic                  close_all;
   logic                  timing_both;
   logic                  ports_open;
-  logic                  slot_odd;
+  logic                  slot_restart;
   logic                  efficiency;
   logic                  bist_mode;
   logic                  bist_start;
@@ -260,7 +260,7 @@ module mcs_top
     .clk             (clk),
     .rst             (rst),
     .efficiency      (efficiency),
-    .slot_odd        (slot_odd),
+    .slot_restart    (slot_restart),
     .even_nom_valid  (qs_nom_valid[0]),
     .even_nom_type   (qs_nom_type[0]),
     .even_nom_bank   (qs_nom_bank[0]),
@@ -291,7 +291,7 @@ module mcs_top
     .clk             (clk),
     .rst             (rst),
     .efficiency      (efficiency),
-    .slot_odd        (slot_odd),
+    .slot_restart    (slot_restart),
     .even_nom_valid  (qs_nom_valid[2]),
     .even_nom_type   (qs_nom_type[2]),
     .even_nom_bank   (qs_nom_bank[2]),
@@ -344,7 +344,7 @@ module mcs_top
     .close_all         (close_all),
     .timing_both       (timing_both),
     .ports_open        (ports_open),
-    .slot_odd          (slot_odd),
+    .slot_restart      (slot_restart),
     .released          (released),
     .test_frozen       (test_frozen),
     .switch_busy       (switch_busy),

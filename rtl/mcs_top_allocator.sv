@@ -7,7 +7,7 @@ module mcs_top_allocator
   input  logic              clk,
   input  logic              rst,
   input  logic              efficiency,       // CTRL.EFFICIENCY at the registers
-  input  logic              slot_odd,
+  input  logic              slot_restart,     // first release after reset, at the sequencer
 
   // nomination of sub-channel 2p
   input  logic              even_nom_valid,
@@ -55,6 +55,29 @@ module mcs_top_allocator
 
   always_ff @(posedge clk) begin
     mode_efficiency <= efficiency;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot parity
+  // ---------------------------------------------------------------------------
+  // The parity of the command slot, odd from the edge of the first release
+  // after reset and alternating every cycle (Design specification, section
+  // 2.4). Each allocator keeps its own, so the grant and port-load logic
+  // reads a flip-flop beside it; only the restart pulse, which loads this
+  // flip-flop alone, comes from the sequencer across the die. The copy
+  // follows the same reset and the same next state as the sequencer's
+  // former register, so it equals it in every cycle. keep holds each copy
+  // in its own allocator against any merge of equal flip-flops.
+  (* keep *) logic slot_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_odd <= 1'b0;
+    end else if (slot_restart) begin
+      slot_odd <= 1'b1;
+    end else begin
+      slot_odd <= !slot_odd;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -140,6 +140,28 @@ module mcs_top_regs (
   // ---------------------------------------------------------------------------
   // BIST run
   // ---------------------------------------------------------------------------
+  // The partitions' busy, done and fail outputs are registered here before
+  // the run's end is judged: the queue schedulers sit up to the width of the
+  // die away, and their done flags fed the result registers' enables in one
+  // cycle (the top's worst setup path). All three are delayed alike, so the
+  // run ends here one cycle after the last done at the partitions, with the
+  // fail flags of that cycle (Design specification, section 5).
+  logic [4:0]  partition_busy_q;
+  logic [4:0]  partition_done_q;
+  logic [9:0]  macro_fail_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partition_busy_q <= '0;
+      partition_done_q <= '0;
+      macro_fail_q     <= '0;
+    end else begin
+      partition_busy_q <= partition_bist_busy;
+      partition_done_q <= partition_bist_done;
+      macro_fail_q     <= macro_fail;
+    end
+  end
+
   // A controller still shows done from its last run for a few cycles after
   // the start pulse, so a partition counts as done only after its busy has
   // been seen in this run.
@@ -149,7 +171,7 @@ module mcs_top_regs (
   logic [9:0]  bist_result;
   logic [15:0] bist_cycles;
 
-  assign run_complete = ((seen_busy & partition_bist_done) == 5'h1F);
+  assign run_complete = ((seen_busy & partition_done_q) == 5'h1F);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -164,12 +186,15 @@ module mcs_top_regs (
       seen_busy   <= '0;
       bist_cycles <= '0;
     end else if (bist_busy) begin
-      seen_busy <= seen_busy | partition_bist_busy;
+      seen_busy <= seen_busy | partition_busy_q;
       if (run_complete) begin
         bist_busy   <= 1'b0;
         bist_done   <= 1'b1;
-        bist_result <= macro_fail;
-      end else begin
+        bist_result <= macro_fail_q;
+      end else if (!bist_start) begin
+        // The cycle of the start pulse is not counted, since the input
+        // registers add one at the end: BIST_CYCLES stays the run's length
+        // from the start to the last done at the partitions.
         bist_cycles <= bist_cycles + 16'd1;
       end
     end

@@ -21,7 +21,7 @@ module mcs_top_sequencer (
   output logic       close_all,
   output logic       timing_both,
   output logic       ports_open,
-  output logic       slot_odd,
+  output logic       slot_restart,
 
   // status
   output logic       released,
@@ -209,22 +209,19 @@ module mcs_top_sequencer (
   // Slot parity
   // ---------------------------------------------------------------------------
   // The first cycle in which fab_req_ready can be high after the release that
-  // follows reset is cycle 0, so the release edge opens an odd cycle.
+  // follows reset is cycle 0, so the release edge opens an odd cycle. The
+  // parity itself is kept in each allocator, beside the grant logic that
+  // reads it; slot_restart tells them the edge at which it starts odd.
   logic release_edge;
-  logic first_release;
 
-  assign release_edge  = !test_freeze && (finish || (state == STATE_TEST_FROZEN));
-  assign first_release = release_edge && !ports_open;
+  assign release_edge = !test_freeze && (finish || (state == STATE_TEST_FROZEN));
+  assign slot_restart = release_edge && !ports_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ports_open <= 1'b0;
-      slot_odd   <= 1'b0;
-    end else if (first_release) begin
+    end else if (slot_restart) begin
       ports_open <= 1'b1;
-      slot_odd   <= 1'b1;
-    end else begin
-      slot_odd <= !slot_odd;
     end
   end
 

@@ -95,7 +95,28 @@ dict for {level block} $blocks {
 # ============================================================================
 # Top
 # ============================================================================
-# Each partition's bist_fail[k] reaches one bit of the top's result register.
+# Each partition's bist_fail[k] reaches one bit of the top's result register,
+# through the top's input register of the BIST run (macro_fail_q).
+proc result_bits_after {net} {
+  set bits {}
+  foreach found [register_cone $net out] {
+    lassign $found kind iterm
+    if {$kind ne "iterm" || [[$iterm getMTerm] getName] ne "D"} continue
+    set name [[$iterm getInst] getName]
+    if {[regexp {^(.*bist_result)\\?\[([0-9]+)\\?\]} $name -> register bit]} {
+      lappend bits [list $bit [plain $register]]
+    } elseif {[regexp {macro_fail_q\\?\[} $name]} {
+      foreach pin {QN Q} {
+        set output [[$iterm getInst] findITerm $pin]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend bits {*}[result_bits_after [$output getNet]]
+        }
+      }
+    }
+  }
+  return $bits
+}
+
 set rows {}
 foreach partition [$top_block getInsts] {
   set level [[$partition getMaster] getName]
@@ -106,14 +127,7 @@ foreach partition [$top_block getInsts] {
   dict for {k entry} [dict get $partition_macros $level] {
     lassign $entry macro master collar controller read_bit
     set net [[$partition findITerm "bist_fail\[$k\]"] getNet]
-    set result_bits {}
-    foreach found [register_cone $net out] {
-      lassign $found kind iterm
-      if {$kind eq "iterm" && [[$iterm getMTerm] getName] eq "D" &&
-          [regexp {^(.*bist_result)\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> register bit]} {
-        lappend result_bits [list $bit [plain $register]]
-      }
-    }
+    set result_bits [result_bits_after $net]
     lassign [one_of $result_bits "the result bit of [$partition getName] bist_fail\[$k\]"] bit register
     set instance [$partition getName]
     lappend rows [list $bit $instance $level "$instance/$macro" $master "$instance/$collar" \

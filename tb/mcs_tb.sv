@@ -1430,8 +1430,8 @@ module mcs_tb;
   endtask
 
   // ------------------------------------------------------- BIST edge cases
-  // A run of the front end's March C- is 20 x 256 cycles, and BIST_CYCLES adds the start pulse
-  // and the end of the last compare.
+  // A run of the front end's March C- is 20 x 256 cycles, and BIST_CYCLES adds six cycles for
+  // the start of the run and the end of the last compare (Design specification, section 5).
   localparam int BIST_RUN_CYCLES = 5126;
   localparam int LATE_FAULT_AT   = 4600;
 

@@ -31,6 +31,7 @@
     "rtl/mcs_frontend.sv",
     "rtl/mcs_top_allocator.sv",
     "rtl/mcs_top_cfg_root.sv",
+    "rtl/mcs_top_mode_copy.sv",
     "rtl/mcs_top_regs.sv",
     "rtl/mcs_top_reset.sv",
     "rtl/mcs_top_ring_bridge.sv",

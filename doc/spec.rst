@@ -784,7 +784,14 @@ flag otherwise crosses the die and enables the result registers in the same
 cycle. STATUS.BIST_DONE and BIST_RESULT are therefore set one cycle after the
 last done at the partitions, with the fail flags of that cycle, and
 BIST_CYCLES leaves out the cycle of the start pulse, so that it still gives
-the run's length from the start to the last done at the partitions. BIST runs at speed and is signed off as the bist mode,
+the run's length from the start to the last done at the partitions.
+Each partition reads its own copy of CTRL.BIST_MODE, one cycle behind the
+register and placed on the way to the partition, since its collars use the
+mode as it arrives and the path from the register across the die set the
+top's setup slack. A written BIST_MODE therefore reaches the collars one
+cycle after the write. A BIST start is accepted only while BIST_MODE is
+already set, and its pulse leaves the registers one cycle after the
+command, so it reaches every partition in the same cycle as a set copy. BIST runs at speed and is signed off as the bist mode,
 apart from func, whose paths carry only the collars' input select.
 
 6 Scan

@@ -382,6 +382,49 @@ module mcs_top
     .bist_start          (bist_start)
   );
 
+  // Each partition reads its own copy of CTRL.BIST_MODE, one cycle behind
+  // the register, placed on the way to it: partition 0 is the front end, 1
+  // to 4 the queue schedulers. The start pulse leaves the registers one
+  // cycle after an accepted command, and a command is accepted only with
+  // the mode already set, so the pulse meets the copy set (Design
+  // specification, section 5).
+  logic [4:0] partition_bist_mode;
+
+  mcs_top_mode_copy u_bist_mode_fe (
+    .clk       (clk),
+    .rst       (rst),
+    .mode      (bist_mode),
+    .mode_copy (partition_bist_mode[0])
+  );
+
+  mcs_top_mode_copy u_bist_mode_qs0 (
+    .clk       (clk),
+    .rst       (rst),
+    .mode      (bist_mode),
+    .mode_copy (partition_bist_mode[1])
+  );
+
+  mcs_top_mode_copy u_bist_mode_qs1 (
+    .clk       (clk),
+    .rst       (rst),
+    .mode      (bist_mode),
+    .mode_copy (partition_bist_mode[2])
+  );
+
+  mcs_top_mode_copy u_bist_mode_qs2 (
+    .clk       (clk),
+    .rst       (rst),
+    .mode      (bist_mode),
+    .mode_copy (partition_bist_mode[3])
+  );
+
+  mcs_top_mode_copy u_bist_mode_qs3 (
+    .clk       (clk),
+    .rst       (rst),
+    .mode      (bist_mode),
+    .mode_copy (partition_bist_mode[4])
+  );
+
   // ===========================================================================
   // Register ring
   // ===========================================================================
@@ -471,7 +514,7 @@ module mcs_top
     .scan_en       (scan_en),
     .scan_in       (scan_in[95:80]),
     .scan_out      (scan_out[95:80]),
-    .bist_mode     (bist_mode),
+    .bist_mode     (partition_bist_mode[0]),
     .bist_start    (bist_start),
     .bist_busy     (fe_bist_busy),
     .bist_done     (fe_bist_done),
@@ -507,7 +550,7 @@ module mcs_top
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:0]),
     .scan_out      (scan_out[19:0]),
-    .bist_mode     (bist_mode),
+    .bist_mode     (partition_bist_mode[1]),
     .bist_start    (bist_start),
     .bist_busy     (qs_bist_busy[0]),
     .bist_done     (qs_bist_done[0]),
@@ -546,7 +589,7 @@ module mcs_top
     .scan_en       (scan_en),
     .scan_in       (scan_in[39:20]),
     .scan_out      (scan_out[39:20]),
-    .bist_mode     (bist_mode),
+    .bist_mode     (partition_bist_mode[2]),
     .bist_start    (bist_start),
     .bist_busy     (qs_bist_busy[1]),
     .bist_done     (qs_bist_done[1]),
@@ -585,7 +628,7 @@ module mcs_top
     .scan_en       (scan_en),
     .scan_in       (scan_in[59:40]),
     .scan_out      (scan_out[59:40]),
-    .bist_mode     (bist_mode),
+    .bist_mode     (partition_bist_mode[3]),
     .bist_start    (bist_start),
     .bist_busy     (qs_bist_busy[2]),
     .bist_done     (qs_bist_done[2]),
@@ -624,7 +667,7 @@ module mcs_top
     .scan_en       (scan_en),
     .scan_in       (scan_in[79:60]),
     .scan_out      (scan_out[79:60]),
-    .bist_mode     (bist_mode),
+    .bist_mode     (partition_bist_mode[4]),
     .bist_start    (bist_start),
     .bist_busy     (qs_bist_busy[3]),
     .bist_done     (qs_bist_done[3]),

@@ -31,10 +31,16 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # ============================================================================
 # Mode
 # ============================================================================
-# bist_mode is the output of the CTRL.BIST_MODE register. On the ASAP7 scan
-# flop that output is QN, which holds the inverse.
-set bist_mode_pin [get_pins -filter "direction == output" -of_objects [get_cells u_regs/bist_mode*]]
-set bist_mode_low [expr {[get_property $bist_mode_pin lib_pin_name] eq "QN" ? 1 : 0}]
+# bist_mode is the output of the CTRL.BIST_MODE register and of its copy
+# beside each partition (u_bist_mode_*). On the ASAP7 scan flop that output
+# is QN, which holds the inverse.
+set bist_mode_pins {}
+set bist_mode_inverted {}
+foreach bist_mode_cell [get_cells {u_regs/bist_mode* u_bist_mode_*/mode_copy*}] {
+  set bist_mode_pin [get_pins -filter "direction == output" -of_objects $bist_mode_cell]
+  lappend bist_mode_pins $bist_mode_pin
+  lappend bist_mode_inverted [expr {[get_property $bist_mode_pin lib_pin_name] eq "QN"}]
+}
 
 switch $mode {
   func {
@@ -43,7 +49,9 @@ switch $mode {
     # functional mode: scan shift off
     set_case_analysis 0 [get_ports scan_en]
     # functional mode: the partitions' collars pass the functional memory ports
-    set_case_analysis $bist_mode_low $bist_mode_pin
+    foreach pin $bist_mode_pins inverted $bist_mode_inverted {
+      set_case_analysis [expr {$inverted ? 1 : 0}] $pin
+    }
   }
   bist {
     # BIST runs with scan off
@@ -51,7 +59,9 @@ switch $mode {
     # BIST runs with scan shift off
     set_case_analysis 0 [get_ports scan_en]
     # BIST mode: the partitions' collars drive the memory ports
-    set_case_analysis [expr {1 - $bist_mode_low}] $bist_mode_pin
+    foreach pin $bist_mode_pins inverted $bist_mode_inverted {
+      set_case_analysis [expr {$inverted ? 0 : 1}] $pin
+    }
   }
   shift {
     # scan shift: the partitions' clock gates held open through their SE pins

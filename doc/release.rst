@@ -152,3 +152,20 @@ of release 1.0 (run 33) stay the signed-off ones.
   (run 54) reached +60.1 ps in the flow's own timing and stopped in the
   hold ECO's routing (DRT-1231), so neither database's top signs off
   against the record on this commit.
+- Commits 4a0eee0 and 3418b91 put register stages on the next paths that
+  crossed the die (record r21): the partitions' BIST flags are registered
+  at the register block, each allocator keeps its own slot parity, and
+  each partition reads its own copy of CTRL.BIST_MODE (specification,
+  sections 2.4 and 5). On 3418b91, ``make signoff NUM_CORES=4`` in the
+  build folder of runs 47 to 49, whose partition stages it kept (the
+  second tree database), gave SIGNOFF PASS at every level (runs 60 to 62),
+  the top at +0.144 ns of setup against the unchanged record. The top on
+  the first database (run 59) has +0.177 ns, 31.7 ps off that record, and
+  failed levels in its folder, whose partition reports predate the top's
+  RTL change. The two tops differ by three hold buffers on one input path
+  (fab_req_valid to req_valid_q), no longer by a partition's path.
+- A ``make signoff`` from an empty build folder on 4a0eee0 (runs 55 and
+  56) stopped when the queue scheduler's detailed router was killed for
+  memory with other runs beside it. Release 1.0.1 therefore stays
+  unreleased, and the hand-off views of release 1.0 (run 33) stay the
+  signed-off ones.

@@ -72,4 +72,12 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 52  mcs_qsched   clock tree, 21 trials    \-       \-       \-        \-       \-  run 48's placement           r20
 53  mcs_qsched   first tree, PASS         +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r20
 54  mcs_top      final stage, DRT-1231    \-       \-       \-        \-       \-  700.24 x 135.6 um            r20
+55  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r21
+56  mcs_qsched   detailed route, OOM      \-       \-       \-        \-       \-  14,172 um2                   r21
+57  mcs_top      hold ECO trials          \-       \-       \-        \-       386 run 54's database            r21
+58  mcs_top      final stage, first tree  +0.016   \-       -0.015    0        0   700.24 x 135.6 um            r21
+59  mcs_top      first tree, FAIL levels  +0.177   0.000    +0.0100   0        0   700.24 x 135.6 um            r21
+60  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r21
+61  mcs_qsched   make signoff, PASS       +0.033   0.000    +0.0065   0        0   14,172 um2, 51.46%           r21
+62  mcs_top      make signoff, PASS       +0.144   0.000    +0.0100   0        0   700.24 x 135.6 um            r21
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

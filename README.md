@@ -8,36 +8,40 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 45](runs/mcs_top_routed_run45.png)
+![Routed top level with its five partitions, run 62](runs/mcs_top_routed_run62.png)
 
-**Status: not signed off at the head of main.** The last `make signoff
-NUM_CORES=4` (runs 47 to 49, record r20) ran on commit 1268408 from a build
-folder created empty for it: mcs_frontend (run 47) and mcs_qsched (run 48)
-gave SIGNOFF PASS, and mcs_top (run 49) gave SIGNOFF FAIL on one item, the
-setup record: +0.069 ns against the recorded +0.146 ns, outside the
-record's 22.2 ps. Every target of the requirements that run 49 measures is
-met (setup +0.069 ns at SS, hold +0.0100 ns at FF), and flat timing on runs
-47 to 49 passed in func, bist and shift at SS and FF. The last build that
-signed off at every level is runs 43 to 45 (commit 72ddd51, record r19),
-whose figures the targets table gives.
+**Status: signed off on the second queue-scheduler tree database only,
+and not from an empty build folder.** On commit 3418b91, `make signoff
+NUM_CORES=4` in the build folder of runs 47 to 49 (its partition stages
+kept, the top built again; runs 60 to 62, record r21) gave SIGNOFF PASS at
+mcs_frontend, mcs_qsched and mcs_top, the top against the sign-off record
+in runs/signoff.csv (setup +0.144 ns at SS, hold +0.0100 ns at FF).
+Its own checks had not all ended when this was written; record r21 gives
+those that had.
+The same top built on the first database (run 59) has setup +0.177 ns,
+31.7 ps above the record's +0.146 ns where 22.2 ps is allowed, and in its
+folder signoff also failed levels, because the partitions' sign-off reports
+there predate the top's RTL change; so the top does not yet sign off on
+both databases against one record. A `make signoff` from an empty folder on
+4a0eee0 (runs 55 and 56) stopped when the queue scheduler's detailed router
+was killed for memory, with other runs beside it. The last build that
+signed off at every level from an empty folder is runs 43 to 45 (commit
+72ddd51, record r19), whose figures the targets table gives.
 
-What changed: the queue scheduler's clock-tree stage writes one of two
-databases from one placement, and which one follows the size of the
-process's environment, not the CPU's features (run 52, record r20): the
-detailed placer's mirroring step orders nets of equal length by their
-memory addresses. Run 48 wrote the second database on this machine on one
-thread, so one thread does not fix the outcome (the claim of record r19
-held only for its trials). Since 1268408 each pair allocator grants on a
-copy of CTRL.EFFICIENCY beside it (specification, section 2.4), which took
-the path u_regs/efficiency to u_allocator1 out of the top's worst setup;
-the worst paths on the second database are now u_qsched3/bist_done to
-u_regs/bist_result (+69.1 ps) and u_sequencer/slot_odd to u_allocator1
-(+84.0 ps), both across the die. The top built on the first database
-(run 54) reached +60.1 ps of setup in the flow's own timing and then
-stopped in its hold ECO, where the detailed router found no access point
-for a flip-flop's pin (DRT-1231), so it has no sign-off figure. `MCS_TREE_ORIENT_mcs_qsched` builds either
-database on purpose (flow/mcs_qsched/tree_first.orient and
-tree_second.orient).
+What changed (records r20 and r21): the queue scheduler's clock-tree stage
+writes one of two databases from one placement, picked by the size of the
+process's environment through the detailed placer's mirroring step, which
+the flow cannot set; `MCS_TREE_ORIENT_mcs_qsched` builds either on purpose.
+The top's paths that crossed the die and moved with that database now end
+at registers beside their loads: each pair allocator keeps copies of
+CTRL.EFFICIENCY (1268408) and of the slot parity (4a0eee0), the register
+block registers the partitions' BIST flags (4a0eee0), and each partition
+reads its own copy of CTRL.BIST_MODE (3418b91); specification sections 2.4
+and 5 say when each takes effect. No path into or out of a partition is
+among either top's five worst setup paths any more; both are set by the
+fabric's input ports. The 33.7 ps between the two tops comes from three
+hold buffers that the flow's hold repair put on fab_req_valid to
+req_valid_q in the second build only.
 
 ## Releases
 
@@ -46,27 +50,29 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: runs 47 to 49 on 1268408 failed the top's setup record (record r20) | | candidate: allocator copies of CTRL.EFFICIENCY, tree stage on one thread (72ddd51), the top's hold ECO, orientation setting of the tree stage |
+| 1.0.1 | not released | none: runs 60 to 62 on 3418b91 passed at every level on the second tree database in a reused build folder, but the top on the first database (run 59) is 31.7 ps off the setup record, and no run from an empty folder passed (runs 55 and 56 stopped on memory); record r21 | | candidate: register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), tree stage on one thread (72ddd51), the top's hold ECO, orientation setting of the tree stage |
 
-Open: the top does not yet sign off on either of the queue scheduler's
-tree databases against one record on 1268408 (run 49 failed the setup
-record, run 54 stopped in the hold ECO's routing), and release 1.0.1 has no passing make
-signoff (record r20, section "Next"). Commit 72ddd51's build (runs 43 to
-45) signed off on the first database only. The SRAMs are abstract macros
-with typical-only views, so power and IR are estimates. Refresh stops
-across a core reset (integration notes, section 8). signoff counts the
-three survivors of its mutant draws, which make proofs shows to be equal
-in behaviour.
+Open: the top does not yet sign off on both of the queue scheduler's tree
+databases against one record (run 62 passes, run 59 is 31.7 ps off in
+setup, from hold buffers on one input path; record r21, "Still open"), and
+release 1.0.1 has no passing make signoff from an empty build folder.
+Commit 72ddd51's build (runs 43 to 45) signed off on the first database
+only. The hold ECO's DRT-1231 of run 54 did not come back on 4a0eee0 or
+3418b91, and no change tried cured it (run 57). The SRAMs are abstract
+macros with typical-only views, so power and IR are estimates. Refresh
+stops across a core reset (integration notes, section 8). signoff counts
+the three survivors of its mutant draws, which make proofs shows to be
+equal in behaviour.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured,
 with the run that gave it (runs/runs.rst): runs 43 to 45 on commit 72ddd51,
-the last build that signed off at every level. Runs 47 to 49 on 1268408
-(record r20) meet every target too, with the top at +0.069 ns of setup,
-+0.0100 ns of hold, 13,747 placed cells and 1.29% IR drop on its worse
-rail, and flat
-timing at +33.6 ps of setup and +6.6 ps of hold. SS is 0.63 V and 100 C with 5% OCV
+the last build that signed off at every level. Runs 60 to 62 on 3418b91
+(record r21) meet every target that they measure too, with the top at
++0.144 ns of setup, +0.0100 ns of hold, 13,731 placed cells and 1.29% IR
+drop on its worse rail; run 59 (first database) has flat timing at
++44.8 ps of setup and +5.3 ps of hold. SS is 0.63 V and 100 C with 5% OCV
 and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
 sign-off run are signoff's, on extracted parasitics.
 
@@ -97,12 +103,16 @@ The RTL is frozen at commit 958c572. At the freeze the outlines are
 143.3 x 102.6 um (mcs_qsched), 91.04 x 102.6 um (mcs_frontend) and
 700.24 x 135.6 um (mcs_top), and they are goals of each level's sign-off
 configuration. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, given in its commit message. Two changes since:
+review or a failing test, given in its commit message. Changes since:
 commit 2ef2932 makes a dropped refresh visible in QSTATUS.REFRESH_DROPPED
 (design review, C2), and commit 1268408 gives each pair allocator its own
 copy of CTRL.EFFICIENCY, one cycle behind the register, after the top's
 setup report of run 36 (record r18) put u_regs/efficiency to u_allocator1
-at +61 ps on the queue scheduler's second tree database.
+at +61 ps on the queue scheduler's second tree database. Commits 4a0eee0
+and 3418b91 put register stages on the next three such paths (the BIST
+flags into the register block, the slot parity, CTRL.BIST_MODE into each
+partition), after the setup reports of run 49 (record r20) and of run 58
+at global route (record r21).
 
 ## Layout of the repository
 

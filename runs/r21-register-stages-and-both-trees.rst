@@ -156,10 +156,18 @@ synthesis. This is not a run from an empty folder.
   -5.0 ps of hold on the extracted routes; the hold ECO added 82 buffers
   and routed clean.
 
-The own checks of this make signoff (xcheck, proofs, model, scan, checks,
-maps, flat, bist-gl and their failing cases) run after run 62 in that
-order; at 20:52 the models were running, and xcheck and the proofs had
-passed. OWN_RESULTS
+The own checks of this make signoff ran after run 62 in the Makefile's
+order. Read in its log at 21:15: make xcheck passed (XCHECK PASS), make
+proofs and proofs-bad passed (PROOFS PASS, every listed change caught), the
+models ran, make scan passed at every level (the top: 104 chains, 31,308 of
+31,308 scan flops, longest 332) and scan-bad failed as it must, make checks
+gave FLOORPLAN PASS on every level with each failing case failing, make
+maps wrote all 10 macros, and make flat gave FLAT PASS in every mode and
+corner: func and bist at SS setup +33.6 ps and hold +23.4 ps, at FF hold
++6.6 ps; shift at SS setup +417.3 ps. make bist-gl, flat-bad and
+bist-gl-bad were still running when this record was written, so the make
+signoff's exit status is not given here, and no ``make handoff`` was run
+from it.
 
 Worst paths of both tops
 ------------------------

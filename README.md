@@ -16,8 +16,10 @@ NUM_CORES=4` in the build folder of runs 47 to 49 (its partition stages
 kept, the top built again; runs 60 to 62, record r21) gave SIGNOFF PASS at
 mcs_frontend, mcs_qsched and mcs_top, the top against the sign-off record
 in runs/signoff.csv (setup +0.144 ns at SS, hold +0.0100 ns at FF).
-Its own checks had not all ended when this was written; record r21 gives
-those that had.
+Its own checks passed as far as they had run when this was written
+(xcheck, proofs, scan, checks, maps, and flat timing at +33.6 ps of setup
+and +6.6 ps of hold); bist-gl and the failing cases of flat and bist-gl
+were still running, so its exit status is not given (record r21).
 The same top built on the first database (run 59) has setup +0.177 ns,
 31.7 ps above the record's +0.146 ns where 22.2 ps is allowed, and in its
 folder signoff also failed levels, because the partitions' sign-off reports
@@ -71,8 +73,9 @@ with the run that gave it (runs/runs.rst): runs 43 to 45 on commit 72ddd51,
 the last build that signed off at every level. Runs 60 to 62 on 3418b91
 (record r21) meet every target that they measure too, with the top at
 +0.144 ns of setup, +0.0100 ns of hold, 13,731 placed cells and 1.29% IR
-drop on its worse rail; run 59 (first database) has flat timing at
-+44.8 ps of setup and +5.3 ps of hold. SS is 0.63 V and 100 C with 5% OCV
+drop on its worse rail, and flat timing at +33.6 ps of setup and +6.6 ps
+of hold; run 59 (first database) has flat timing at +44.8 ps of setup and
++5.3 ps of hold. SS is 0.63 V and 100 C with 5% OCV
 and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
 sign-off run are signoff's, on extracted parasitics.
 
@@ -163,7 +166,7 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 11 min 29 s on commit 9a2208a (12 passed,
+an empty folder a CI run took 11 min 43 s on commit b9610f8 (12 passed,
 0 failed), in a fresh clone with an empty HOME and nothing else running;
 on commit d2d29c1 it took 9 min 25 s.
 

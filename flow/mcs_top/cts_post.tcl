@@ -132,6 +132,69 @@ source $::env(MCS_SDC_FILE)
 unset_dont_use [get_lib_cells */SDFH*]
 unset_dont_use [get_lib_cells */HB*]
 
+# ---------------------------------------------------------------- handshakes
+# req_valid_q and wdat_valid_q each take a fabric input ANDed with the
+# registered ready of the same port (fab_req_ready, fab_wdat_ready). Hold
+# repair walks a register's worst path from its start and puts a hold cell
+# after every driver whose loads still miss the margin, the shared gate's
+# output among them. Where the ready register's own path, short and on
+# another branch, missed too, the fabric input's path got a third hold cell
+# (80 ps at SS) after the gate: the top's worst setup path in the build of
+# run 62 (+0.144 ns) and not in that of run 59, where the worst was +0.177 ns.
+# One hold cell on the ready register's branch into the gate, ahead of the
+# repair, mends that path where only it runs, so that the fabric input's
+# path gets the cells that its own hold needs.
+proc handshake_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(req_valid_q|wdat_valid_q|fab_req_ready|fab_wdat_ready)\$} [$inst getName] -> name]} {
+    dict set registers $name $inst
+  }
+}
+set handshake_cells 0
+foreach {capture launch} {req_valid_q fab_req_ready wdat_valid_q fab_wdat_ready} {
+  if {![dict exists $registers $capture] || ![dict exists $registers $launch]} {
+    utl::error FLW 987 "cts_post.tcl: no register $capture or $launch"
+  }
+  # the gate that drives the capturing register, behind any buffers
+  set gate [handshake_driver [[[dict get $registers $capture] findITerm D] getNet]]
+  while {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]]} {
+    set gate [handshake_driver [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq "NULL"} {
+    utl::error FLW 988 "cts_post.tcl: $capture has no gate ahead of its D pin"
+  }
+  # its input from the ready register, behind inverters and buffers
+  set found {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [handshake_driver [$iterm getNet]]
+    while {$source ne "NULL" && [regexp {^(INV|BUF)} [[$source getMaster] getName]]} {
+      set source [handshake_driver [[$source findITerm A] getNet]]
+    }
+    if {$source eq [dict get $registers $launch]} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 989 "cts_post.tcl: [llength $found] inputs of [$gate getName] come from $launch, where one was expected"
+  }
+  set pin "[$gate getName]/[[[lindex $found 0] getMTerm] getName]"
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${capture}_ready_hold -net_name ${capture}_ready_hold
+  incr handshake_cells
+}
+utl::info FLW 990 "cts_post.tcl: $handshake_cells hold cells on the ready branches of the handshake registers"
+
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 60
 

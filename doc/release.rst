@@ -169,3 +169,13 @@ of release 1.0 (run 33) stay the signed-off ones.
   memory with other runs beside it. Release 1.0.1 therefore stays
   unreleased, and the hand-off views of release 1.0 (run 33) stay the
   signed-off ones.
+- Record r22: on a new machine (15 cores, 47 GB), ``make signoff
+  NUM_CORES=4`` from an empty build folder on ce4fd38 (runs 63 to 65)
+  gave SIGNOFF PASS at both partitions, equal to runs 60 and 61, and was
+  stopped in the top's detailed route. The top's worst setup path of run
+  62, fab_req_valid to req_valid_q, had a third hold cell after the gate
+  that it shares with the registered fab_req_ready, put there by the
+  hold repair for the ready register's own path. Commit d8d6659 mends
+  that path on its own branch ahead of the repair. The top at d8d6659 on
+  the second database (run 66) gave SIGNOFF PASS with setup +0.153 ns and
+  wrote the sign-off record now in runs/signoff.csv. The top on the first database (run 69) was still being built when this was written.

@@ -35,17 +35,17 @@ mcs_top,bench_bist_cycles,5126
 mcs_top,bench_reads_per_kcycle,1000
 mcs_top,bench_steady_from_ns,1555
 mcs_top,bench_steady_to_ns,2666
-mcs_top,cell_area_um2,1903.32
+mcs_top,cell_area_um2,1951.62
 mcs_top,core_area_um2,92991.7
 mcs_top,die_area_um2,94952.5
 mcs_top,excepted_endpoints,1670
 mcs_top,exceptions,24
-mcs_top,hold_slack_ns,0.001719
+mcs_top,hold_slack_ns,0.010012
 mcs_top,max_delays_ns,1.111
 mcs_top,multicycles,17
 mcs_top,period_ns,1.111
-mcs_top,power_mw,98.3987
-mcs_top,setup_slack_ns,0.145745
-mcs_top,synth_cells,5600
-mcs_top,timed_endpoints,23099
-mcs_top,wire_length_um,446102
+mcs_top,power_mw,98.9446
+mcs_top,setup_slack_ns,0.152681
+mcs_top,synth_cells,5690
+mcs_top,timed_endpoints,23252
+mcs_top,wire_length_um,445895

@@ -10,27 +10,40 @@ full scan.
 
 ![Routed top level with its five partitions, run 62](runs/mcs_top_routed_run62.png)
 
-**Status: signed off on the second queue-scheduler tree database only,
-and not from an empty build folder.** On commit 3418b91, `make signoff
-NUM_CORES=4` in the build folder of runs 47 to 49 (its partition stages
-kept, the top built again; runs 60 to 62, record r21) gave SIGNOFF PASS at
-mcs_frontend, mcs_qsched and mcs_top, the top against the sign-off record
-in runs/signoff.csv (setup +0.144 ns at SS, hold +0.0100 ns at FF).
-Its own checks passed as far as they had run when this was written
-(xcheck, proofs, scan, checks, maps, and flat timing at +33.6 ps of setup
-and +6.6 ps of hold); bist-gl and the failing cases of flat and bist-gl
-were still running, so its exit status is not given (record r21).
-The same top built on the first database (run 59) has setup +0.177 ns,
-31.7 ps above the record's +0.146 ns where 22.2 ps is allowed, and in its
-folder signoff also failed levels, because the partitions' sign-off reports
-there predate the top's RTL change; so the top does not yet sign off on
-both databases against one record. A `make signoff` from an empty folder on
-4a0eee0 (runs 55 and 56) stopped when the queue scheduler's detailed router
-was killed for memory, with other runs beside it. The last build that
-signed off at every level from an empty folder is runs 43 to 45 (commit
-72ddd51, record r19), whose figures the targets table gives.
+**Status: release 1.0.1 is not released.** The top signs off on the
+queue scheduler's second tree database at commit d8d6659; on the first it
+is not yet shown, and no `make signoff` from an empty build folder has
+passed on that commit (record r22).
 
-What changed (records r20 and r21): the queue scheduler's clock-tree stage
+- Runs 63 to 65: `make signoff NUM_CORES=4` from an empty build folder on
+  ce4fd38 (design files of 3418b91), on a new machine of 15 cores and
+  47 GB: SIGNOFF PASS at mcs_frontend and at mcs_qsched, whose one-thread
+  clock-tree stage wrote the second database there, every figure equal to
+  runs 60 and 61. The run was stopped in the top's detailed route once
+  the cause below was found, so no top sign-off, own check or hand-off
+  ran in it.
+- The cause: the flow's hold repair walks a register's worst path and
+  puts a hold cell after every driver whose loads miss the margin. On
+  fab_req_valid to req_valid_q, whose AND3 also takes the registered
+  fab_req_ready, a miss on the ready register's own path put a third hold
+  cell after the shared gate, and that path became the top's worst
+  (+0.144 ns in run 62). Commit d8d6659 puts one hold cell on the ready
+  register's branch into the gate ahead of the repair
+  (flow/mcs_top/cts_post.tcl), for req_valid_q and wdat_valid_q.
+- Run 66: the top at d8d6659 on the partitions of runs 63 and 64 (second
+  database): SIGNOFF PASS, 30 passed, setup +0.153 ns at SS, hold
+  +0.0100 ns at FF, 14,032 cells, IR 1.29%. It wrote the sign-off record
+  now in runs/signoff.csv. `make flat` on it: FLAT PASS in every mode and corner, setup +33.6 ps at
+  SS and hold +6.6 ps at FF.
+- Runs 67 to 69: the queue scheduler built on its first database (tree_first.orient) in a second folder, SIGNOFF PASS at both partitions (setup +0.0335 ns at mcs_qsched, equal to runs 44 and 53); its top at d8d6659 was still being built when this was written, so the top is not yet shown to sign off on both databases against one record.
+- What still moves with the build: the worst setup paths are fabric
+  write-data inputs, whose hold cells number two or three. The flow's
+  extra 20 ps of minimum input delay on the fabric inputs puts their hold
+  need (57 to 72 ps in the flow's view) on the step between two and three
+  cells; without it no input needed a third in a scratch repair of run
+  66's database (record r22). That change has not been built yet.
+
+What changed (records r20 to r22): the queue scheduler's clock-tree stage
 writes one of two databases from one placement, picked by the size of the
 process's environment through the detailed placer's mirroring step, which
 the flow cannot set; `MCS_TREE_ORIENT_mcs_qsched` builds either on purpose.
@@ -40,10 +53,8 @@ CTRL.EFFICIENCY (1268408) and of the slot parity (4a0eee0), the register
 block registers the partitions' BIST flags (4a0eee0), and each partition
 reads its own copy of CTRL.BIST_MODE (3418b91); specification sections 2.4
 and 5 say when each takes effect. No path into or out of a partition is
-among either top's five worst setup paths any more; both are set by the
-fabric's input ports. The 33.7 ps between the two tops comes from three
-hold buffers that the flow's hold repair put on fab_req_valid to
-req_valid_q in the second build only.
+among the top's five worst setup paths any more; they are set by the
+fabric's input ports and their hold cells (d8d6659 and the item above).
 
 ## Releases
 
@@ -52,12 +63,14 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: runs 60 to 62 on 3418b91 passed at every level on the second tree database in a reused build folder, but the top on the first database (run 59) is 31.7 ps off the setup record, and no run from an empty folder passed (runs 55 and 56 stopped on memory); record r21 | | candidate: register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), tree stage on one thread (72ddd51), the top's hold ECO, orientation setting of the tree stage |
+| 1.0.1 | not released | none: at d8d6659 the top passed on the second tree database (run 66, which wrote the record), the partitions of an empty-folder build on ce4fd38 passed (runs 63 and 64), the top on the first database is run 69 (record r22); no make signoff from an empty folder has passed on d8d6659 | | candidate: register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO, orientation setting of the tree stage |
 
-Open: the top does not yet sign off on both of the queue scheduler's tree
-databases against one record (run 62 passes, run 59 is 31.7 ps off in
-setup, from hold buffers on one input path; record r21, "Still open"), and
-release 1.0.1 has no passing make signoff from an empty build folder.
+Open: the top is not yet shown to sign off on both of the queue
+scheduler's tree databases against one record: the fabric write-data
+inputs carry two or three hold cells depending on the build, which moves
+the top's worst setup path by about 25 ps, above the record's bound of
+22.2 ps (record r22, "Still open"). Release 1.0.1 has no passing make
+signoff from an empty build folder, and make handoff has not run on it.
 Commit 72ddd51's build (runs 43 to 45) signed off on the first database
 only. The hold ECO's DRT-1231 of run 54 did not come back on 4a0eee0 or
 3418b91, and no change tried cured it (run 57). The SRAMs are abstract
@@ -166,9 +179,9 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 11 min 43 s on commit b9610f8 (12 passed,
-0 failed), in a fresh clone with an empty HOME and nothing else running;
-on commit d2d29c1 it took 9 min 25 s.
+an empty folder a CI run took 11 min 16 s on commit d8d6659 (12 passed,
+0 failed), in a fresh clone with an empty HOME while top-level flow runs
+used the other cores; on commit b9610f8 it took 11 min 43 s.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

@@ -134,6 +134,13 @@ every mode and corner; func and bist at SS setup +33.6 ps and hold
 +23.4 ps, at FF hold +6.6 ps; shift at SS setup +408.5 ps. These equal the
 flat figures of runs 60 to 62 (record r21).
 
+``make maps`` and then ``make handoff RUN=66`` in the same folder built
+every hand-off view in 6 min 37 s: 66 files, 904 MB, MANIFEST.csv naming
+run 66 and commit d8d6659 marked -dirty, since the folder's
+runs/signoff.csv held the record that run 66 had just written (the one
+committed after it). These views are not a release's: the top on the
+first database had not signed off against the same record.
+
 Runs 67 to 69: the first database, with the change
 --------------------------------------------------
 
@@ -175,8 +182,9 @@ whether the hold ECO then adds a third cell, has not been built yet.
 CI
 --
 
-``.ci/run`` in a fresh clone of d8d6659 with an empty HOME: 12 passed,
-0 failed, 11 min 16 s.
+``.ci/run`` in a fresh clone with an empty HOME: on d8d6659 12 passed,
+0 failed, 11 min 16 s; on fbb9651 (this record's first landing, with the
+new runs/signoff.csv) 12 passed, 0 failed, 11 min 41 s.
 
 Still open
 ----------
@@ -188,5 +196,5 @@ Still open
   bound of 2% of the period (22.2 ps). The next step is the fabric
   inputs' extra minimum-delay margin in the flow's constraints (above),
   then both tops again.
-- No make signoff from an empty build folder has run on d8d6659, and no
-  make handoff since run 45. Release 1.0.1 stays unreleased.
+- No make signoff from an empty build folder has run on d8d6659; the hand-off
+  of run 66 is a trial, not a release. Release 1.0.1 stays unreleased.

@@ -33,8 +33,10 @@ passed on that commit (record r22).
 - Run 66: the top at d8d6659 on the partitions of runs 63 and 64 (second
   database): SIGNOFF PASS, 30 passed, setup +0.153 ns at SS, hold
   +0.0100 ns at FF, 14,032 cells, IR 1.29%. It wrote the sign-off record
-  now in runs/signoff.csv. `make flat` on it: FLAT PASS in every mode and corner, setup +33.6 ps at
-  SS and hold +6.6 ps at FF.
+  now in runs/signoff.csv. `make flat` on it: FLAT PASS in every mode and
+  corner, setup +33.6 ps at SS and hold +6.6 ps at FF; `make handoff
+  RUN=66` then built every view (66 files, 904 MB) in 6 min 37 s, as a
+  trial, not a release.
 - Runs 67 to 69: the queue scheduler built on its first database (tree_first.orient) in a second folder, SIGNOFF PASS at both partitions (setup +0.0335 ns at mcs_qsched, equal to runs 44 and 53); its top at d8d6659 was still being built when this was written, so the top is not yet shown to sign off on both databases against one record.
 - What still moves with the build: the worst setup paths are fabric
   write-data inputs, whose hold cells number two or three. The flow's

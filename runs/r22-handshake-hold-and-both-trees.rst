@@ -177,7 +177,22 @@ and three cells of 35 ps. Without it the need is 37 to 52 ps, under two
 cells on every path, and the worst input path has two cells whatever the
 build. The extra margin was set for the read-completion fill inputs (runs
 21 and 25, +1.1 and -2.6 ps at sign-off), which keep it. That change, and
-whether the hold ECO then adds a third cell, has not been built yet.
+whether the hold ECO then adds a third cell, has not been built through
+routing yet.
+
+Run 70 is that change tried in the flow, uncommitted: d8d6659 with the
+fabric inputs' line taken out of the flow-only minimum input delays of
+constraints/mcs_top/mcs_top_flow.sdc (the fill inputs and the scan inputs
+keep theirs), in a copy of run 66's build folder, through the top's
+clock-tree stage only (its placement kept). After the stage's repair, on
+the second database:
+
+    fabric input paths with 1 / 2 / 3 hold cells     67 / 238 / 0
+    worst fabric input setup (estimate)               +250.0 ps (run 66: +194.5 ps)
+    the flow's worst setup and hold                   +178.9 ps, +7.1 ps (run 66: +178.9, +8.0 ps)
+    hold cells inserted by the stage's repair        1,433 (run 66: 1,514)
+
+It was not routed or signed off.
 
 CI
 --
@@ -194,7 +209,9 @@ Still open
   and with them the top's worst setup path moves by about 25 ps (+0.153 ns
   in run 66, +0.176 to +0.179 ns in runs 59 and 62), above the record's
   bound of 2% of the period (22.2 ps). The next step is the fabric
-  inputs' extra minimum-delay margin in the flow's constraints (above),
-  then both tops again.
+  inputs' extra minimum-delay margin in the flow's constraints (above;
+  run 70 took the three-cell paths away at the clock-tree stage), built
+  through sign-off on both databases, then a new record and both tops
+  against it.
 - No make signoff from an empty build folder has run on d8d6659; the hand-off
   of run 66 is a trial, not a release. Release 1.0.1 stays unreleased.

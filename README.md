@@ -42,8 +42,10 @@ passed on that commit (record r22).
   write-data inputs, whose hold cells number two or three. The flow's
   extra 20 ps of minimum input delay on the fabric inputs puts their hold
   need (57 to 72 ps in the flow's view) on the step between two and three
-  cells; without it no input needed a third in a scratch repair of run
-  66's database (record r22). That change has not been built yet.
+  cells; without it no input had a third after the top's clock-tree stage
+  on the second database (run 70, a trial of that stage only, record
+  r22). That change has not been routed or signed off, and is not
+  committed.
 
 What changed (records r20 to r22): the queue scheduler's clock-tree stage
 writes one of two databases from one placement, picked by the size of the

@@ -178,4 +178,4 @@ of release 1.0 (run 33) stay the signed-off ones.
   hold repair for the ready register's own path. Commit d8d6659 mends
   that path on its own branch ahead of the repair. The top at d8d6659 on
   the second database (run 66) gave SIGNOFF PASS with setup +0.153 ns and
-  wrote the sign-off record now in runs/signoff.csv. The top on the first database (run 69) was still being built when this was written.
+  wrote the sign-off record now in runs/signoff.csv. The top on the first database (run 69) failed only the record, on cell area (2.6% below run 66, from fewer hold cells); its setup, +0.172 ns, lay within the bound.

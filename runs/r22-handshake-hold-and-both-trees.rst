@@ -128,6 +128,12 @@ counts from a register on clk_south_3. So the write-data inputs still set
 the top's setup through the number of hold cells on each (two or three),
 which follows a few picoseconds of each build's clock arrivals: +0.1527 ns
 here, +0.176 to +0.179 ns in runs 59 and 62.
+Counted on each top's final database (6_final.odb, the flow's final
+constraints), the timed fabric inputs with two and three hold cells are
+210 and 95 in run 66 (14 with three after the clock-tree stage) and 285
+and 20 in run 69 (none with three after that stage): the hold ECO on the
+extracted routes, which keeps the flow's extra 20 ps of input margin, adds
+most of the third cells.
 
 ``make flat`` on run 66 and the partition runs 63 and 64: FLAT PASS in
 every mode and corner; func and bist at SS setup +33.6 ps and hold
@@ -158,7 +164,32 @@ front end's build copied from run 63; then ``make signoff-levels``.
 - mcs_top (run 69), after the clock-tree stage: every timed fabric input
   path has two hold cells (fab_req_valid and fab_wdat_valid included), and
   none three; the flow's worst setup +216.6 ps, hold +7.9 ps; after global
-  route +145.5 ps and +10.0 ps. Its detailed route was running when this was written.
+  route +145.5 ps and +10.0 ps; on the extracted routes +224.9 ps and
+  -7.4 ps, and the hold ECO added 80 buffers and routed clean.
+
+  signoff against run 66's record: SIGNOFF FAIL, 30 passed, failed only
+  record (19 of 20 items): cell area 1,901.3 um2 against the recorded
+  1,951.6 um2, outside the 2% bound (39 um2). Setup +0.1723 ns at SS is
+  19.6 ps from the recorded +0.1527 ns, inside the 22.2 ps bound; hold
+  +0.0087 ns at FF, 13,324 placed cells, 452,360 um of wire, clock skew
+  41.1 ps, IR 1.29%, no DRC or router violation, mutants 96.7% and 100%.
+  The 50 um2 are hold cells: run 66 ended with 95 fabric inputs on three
+  cells and 187 ECO buffers, run 69 with 20 and 80. ``make flat`` on run
+  69 had not finished at this record's landing.
+
+  Five worst setup paths at SS (func) and hold paths at FF::
+
+      +0.1723 fab_wdat_data[246] -> wdat_data_q[246]
+      +0.1739 fab_wdat_data[217] -> wdat_data_q[217]
+      +0.1746 fab_wdat_data[233] -> wdat_data_q[233]
+      +0.1748 fab_wdat_data[228] -> wdat_data_q[228]
+      +0.1755 fab_wdat_data[245] -> wdat_data_q[245]
+
+      +0.0087 u_cfg_root/return_data[25] -> u_cfg_root/access_rdata[25]
+      +0.0096 u_cfg_root/return_data[26] -> u_cfg_root/access_rdata[26]
+      +0.0100 dfi2_wrdata[117] -> dfi2_wrdata[116]   (scan link)
+      +0.0100 dfi2_wrdata[154] -> dfi2_wrdata[153]
+      +0.0101 dfi0_wrdata[257] -> dfi0_wrdata[258]
 
 The next cause: the fabric inputs' hold margin
 ----------------------------------------------
@@ -192,7 +223,8 @@ the second database:
     the flow's worst setup and hold                   +178.9 ps, +7.1 ps (run 66: +178.9, +8.0 ps)
     hold cells inserted by the stage's repair        1,433 (run 66: 1,514)
 
-It was not routed or signed off.
+Its routing and final stage were still running at this record's
+landing; it was not signed off.
 
 CI
 --
@@ -204,7 +236,9 @@ new runs/signoff.csv) 12 passed, 0 failed, 11 min 41 s.
 Still open
 ----------
 
-- The top on both tree databases against one record: run 69 was not finished when this was written.
+- The top on both tree databases against one record: run 69 fails the
+  record of run 66 on cell area (-2.6%, hold cells), with setup inside
+  its bound.
 - The fabric inputs' hold cells still number two or three with the build,
   and with them the top's worst setup path moves by about 25 ps (+0.153 ns
   in run 66, +0.176 to +0.179 ns in runs 59 and 62), above the record's

@@ -86,6 +86,6 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 66  mcs_top      whole sign-off, PASS     +0.153   0.000    +0.0100   0        0   700.24 x 135.6 um            r22
 67  mcs_frontend whole sign-off, PASS     +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r22
 68  mcs_qsched   first tree, PASS         +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r22
-69  mcs_top      first tree, running      \-       \-       \-        \-       \-  700.24 x 135.6 um            r22
+69  mcs_top      first tree, FAIL record  +0.172   0.000    +0.0087   0        0   700.24 x 135.6 um            r22
 70  mcs_top      clock tree, input margin +0.179   0.000    +0.007    \-       \-  700.24 x 135.6 um            r22
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

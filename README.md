@@ -11,8 +11,8 @@ full scan.
 ![Routed top level with its five partitions, run 62](runs/mcs_top_routed_run62.png)
 
 **Status: release 1.0.1 is not released.** The top signs off on the
-queue scheduler's second tree database at commit d8d6659; on the first it
-is not yet shown, and no `make signoff` from an empty build folder has
+queue scheduler's second tree database at commit d8d6659; on the first (run 69)
+it fails the record on cell area, and no `make signoff` from an empty build folder has
 passed on that commit (record r22).
 
 - Runs 63 to 65: `make signoff NUM_CORES=4` from an empty build folder on
@@ -37,7 +37,7 @@ passed on that commit (record r22).
   corner, setup +33.6 ps at SS and hold +6.6 ps at FF; `make handoff
   RUN=66` then built every view (66 files, 904 MB) in 6 min 37 s, as a
   trial, not a release.
-- Runs 67 to 69: the queue scheduler built on its first database (tree_first.orient) in a second folder, SIGNOFF PASS at both partitions (setup +0.0335 ns at mcs_qsched, equal to runs 44 and 53); its top at d8d6659 was still being built when this was written, so the top is not yet shown to sign off on both databases against one record.
+- Runs 67 to 69: the queue scheduler built on its first database (tree_first.orient) in a second folder, SIGNOFF PASS at both partitions (setup +0.0335 ns at mcs_qsched, equal to runs 44 and 53); its top at d8d6659 (run 69) gave SIGNOFF FAIL on the record alone: setup +0.172 ns lies within the bound of run 66's +0.153 ns, but its cell area is 2.6% below, outside the 2% bound, from fewer hold cells.
 - What still moves with the build: the worst setup paths are fabric
   write-data inputs, whose hold cells number two or three. The flow's
   extra 20 ps of minimum input delay on the fabric inputs puts their hold

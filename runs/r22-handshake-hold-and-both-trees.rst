@@ -175,7 +175,7 @@ front end's build copied from run 63; then ``make signoff-levels``.
   41.1 ps, IR 1.29%, no DRC or router violation, mutants 96.7% and 100%.
   The 50 um2 are hold cells: run 66 ended with 95 fabric inputs on three
   cells and 187 ECO buffers, run 69 with 20 and 80. ``make flat`` on run
-  69 had not finished at this record's landing.
+  69 was stopped unfinished at this record's landing.
 
   Five worst setup paths at SS (func) and hold paths at FF::
 
@@ -223,8 +223,8 @@ the second database:
     the flow's worst setup and hold                   +178.9 ps, +7.1 ps (run 66: +178.9, +8.0 ps)
     hold cells inserted by the stage's repair        1,433 (run 66: 1,514)
 
-Its routing and final stage were still running at this record's
-landing; it was not signed off.
+Its routing was stopped unfinished at this record's landing; it was not
+signed off.
 
 CI
 --

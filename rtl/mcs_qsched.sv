@@ -139,6 +139,7 @@ module mcs_qsched
   logic                    release_valid;
   logic                    core_queue_empty;
   logic                    core_banks_closed;
+  logic                    all_closed;
   logic                    refresh_dropped;
   logic [6:0]              occupancy;
 
@@ -170,6 +171,7 @@ module mcs_qsched
     .close_all      (close_all_q),
     .queue_empty    (core_queue_empty),
     .banks_closed   (core_banks_closed),
+    .all_closed     (all_closed),
     .occupancy      (occupancy),
     .refresh_dropped (refresh_dropped)
   );
@@ -458,7 +460,7 @@ module mcs_qsched
     .timing_both  (timing_both_q),
     .timing       (timing),
     .occupancy    (occupancy),
-    .banks_closed (banks_closed),
+    .banks_closed (all_closed),
     .refresh_dropped (refresh_dropped),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),

@@ -43,6 +43,7 @@ module mcs_qsched_sched
   input  logic                   close_all,
   output logic                   queue_empty,
   output logic                   banks_closed,
+  output logic                   all_closed,
   output logic [6:0]             occupancy,
   output logic                   refresh_dropped
 );
@@ -633,6 +634,15 @@ module mcs_qsched_sched
     end else begin
       prea_done    <= close_all & (prea_done | (grant & nom_is_prea));
       banks_closed <= close_all & prea_done & (&bank_idle);
+    end
+  end
+
+  // QSTATUS reads the bank machines, not the sequencer's handshake flag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      all_closed <= 1'b1;
+    end else begin
+      all_closed <= &bank_closed;
     end
   end
 

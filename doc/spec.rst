@@ -703,13 +703,15 @@ refresh timers restart at the release, and the DRAM gets no refresh between
 the reset and the release.
 
 During a core reset the ring node keeps passing flits and answers accesses to
-core registers with an error response. When the core side leaves reset, it
-answers a request that it finds already raised with an error acknowledge and
-does not execute it, also when it had executed the request before the reset.
-A 16-cycle core reset can begin and end within two ring_clk cycles, before
-the ring side sees it, and this rule keeps a stale request from completing
-and a late acknowledge from ending the next access with wrong data. Software
-repeats an access that was answered with an error.
+core registers with an error response. An acknowledge that was raised before
+the reset stays high, with its response unchanged, until the request falls,
+because the ring side may be sampling that response. When the core side leaves
+reset, it answers a request that it finds raised and not yet acknowledged with
+an error acknowledge and does not execute it, also when a partition had
+executed it before the reset. A 16-cycle core reset can begin and end within
+two ring_clk cycles, before the ring side sees it, and this rule keeps a stale
+request from completing and a late acknowledge from ending the next access
+with wrong data. Software repeats an access that was answered with an error.
 
 A ring reset alone clears the ring node, and the core keeps serving traffic.
 The core side of the handshake returns to idle once the request is low. An

@@ -65,9 +65,9 @@ module mcs_top_regs (
   // ---------------------------------------------------------------------------
   // CTRL
   // ---------------------------------------------------------------------------
-  // The collars follow bist_mode directly, so it changes only in a drained
-  // test freeze with no run busy, and the test freeze cannot end while it is
-  // set.
+  // START stays set until the next core reset. The collars follow bist_mode
+  // directly, so it changes only in a drained test freeze with no run busy,
+  // and the test freeze cannot end while it is set.
   always_ff @(posedge clk) begin
     if (rst) begin
       start       <= 1'b0;
@@ -75,7 +75,7 @@ module mcs_top_regs (
       test_freeze <= 1'b0;
       bist_mode   <= 1'b0;
     end else if (write_ctrl) begin
-      start <= reg_wdata[0];
+      start <= start | reg_wdata[0];
       if (mode_writable) begin
         efficiency <= reg_wdata[1];
       end

@@ -71,8 +71,10 @@ module mcs_top_ring_bridge (
   logic stale;
   logic chain_busy;
   logic accept;
+  logic chain_answer;
 
-  assign accept = request_sync && !core_acknowledge && !chain_busy;
+  assign accept       = request_sync && !core_acknowledge && !chain_busy && !rst;
+  assign chain_answer = chain_busy && cfg_done && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,10 +94,15 @@ module mcs_top_ring_bridge (
   assign cfg_register  = register[5:0];
   assign cfg_wdata     = ring_wdata;
 
+  // A core reset keeps a raised acknowledge until the request falls, since
+  // the ring side may be sampling the response. The acknowledge falls only
+  // once the request has, and the response loads only with a rising
+  // acknowledge, so the response never changes while the ring side can
+  // sample it.
   always_ff @(posedge clk) begin
     if (rst) begin
       chain_busy       <= 1'b0;
-      core_acknowledge <= 1'b0;
+      core_acknowledge <= core_acknowledge && request_sync;
     end else begin
       if (cfg_start) begin
         chain_busy <= 1'b1;
@@ -104,7 +111,7 @@ module mcs_top_ring_bridge (
       end
       if (accept && !cfg_start) begin
         core_acknowledge <= 1'b1;
-      end else if (chain_busy && cfg_done) begin
+      end else if (chain_answer) begin
         core_acknowledge <= 1'b1;
       end else if (!request_sync) begin
         core_acknowledge <= 1'b0;
@@ -112,12 +119,12 @@ module mcs_top_ring_bridge (
     end
   end
 
-  // response, held while the acknowledge is high
+  // response
   always_ff @(posedge clk) begin
     if (accept && !cfg_start) begin
       core_error <= stale || !top_hit;
       core_rdata <= (stale || !top_hit || ring_write) ? 32'd0 : reg_rdata;
-    end else if (chain_busy && cfg_done) begin
+    end else if (chain_answer) begin
       core_error <= cfg_error;
       core_rdata <= ring_write ? 32'd0 : cfg_rdata;
     end

@@ -94,6 +94,21 @@ module mcs_top_ring_node
     end
   end
 
+  // The capture above is unsynchronized and untimed for hold, so the core
+  // must not change the response in the ring cycle that ends in it, core
+  // resets included. response_before serves only this assertion.
+  logic [32:0] response_before;
+
+  always_ff @(posedge ring_clk) begin
+    response_before <= {core_error, core_rdata};
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && request && acknowledge_sync) begin
+      response_held : assert ({core_error, core_rdata} == response_before);
+    end
+  end
+
   // The response leaves once the handshake is back to idle, so the node can
   // take the next request as soon as the requester sees the answer.
   logic response_send;

@@ -178,4 +178,4 @@ reason = "held by the ring node from the rise of request until acknowledge retur
 scheme = "qualified"
 from   = ["u_ring_bridge.core_rdata", "u_ring_bridge.core_error"]
 to     = ["u_ring_node.response_data", "u_ring_node.response_error"]
-reason = "held by the core side while acknowledge is high, and taken by the ring node only on the synchronized acknowledge"
+reason = "held by the core side while acknowledge is high, core resets included, and taken by the ring node only on the synchronized acknowledge"

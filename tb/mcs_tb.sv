@@ -43,6 +43,10 @@ module mcs_tb;
 
   localparam int RING_LIMIT = 400;
 
+  // core cycles from a ring request to past its answer, for top and partition registers
+  localparam int READ_SWEEP_TOP       = 48;
+  localparam int READ_SWEEP_PARTITION = 56;
+
   // Each profile raises some values above their reset values, so that a set that was never
   // loaded shows up as a timing violation.
   int profile_a [$]       = '{T_RCD, 18, T_RTW, 12, T_FAW, 40};
@@ -1107,6 +1111,34 @@ module mcs_tb;
                    $sformatf("write hit by a short core reset at offset %0d, response type %0d", offset, response));
   endtask
 
+  // A read hit by a short core reset is answered with the register's value from before or after
+  // the reset, or with an error. The ring node's own assertion checks that the response does not
+  // change while it is being captured. The offset counts core cycles from the posting of the read,
+  // half a ring cycle before the node raises its request.
+  task automatic short_reset_during_read(input int address, input int earlier, input int later,
+                                         input int offset, output bit answered_ok);
+    int        response;
+    bit [31:0] value;
+    bit        answered;
+    fork
+      u_ring.access(int'(RING_READ), address, 0, RING_LIMIT, response, value, answered);
+      begin
+        repeat (offset) @(negedge clk);
+        core_reset(16);
+      end
+    join
+    answered_ok = response == int'(RING_RESP_OK);
+    if (!answered) begin
+      fail($sformatf("no ring response to a read of %h hit by a short core reset (offset %0d)", address, offset));
+    end else if (answered_ok && value != earlier && value != later) begin
+      fail($sformatf("read of %h hit by a short core reset at offset %0d answered OK with %h, expected %h or %h",
+                     address, offset, value, earlier, later));
+    end else if (!answered_ok && response != int'(RING_RESP_ERR)) begin
+      fail($sformatf("read of %h hit by a short core reset at offset %0d answered with type %0d", address, offset,
+                     response));
+    end
+  endtask
+
   task automatic test_core_reset();
     bit [LINE_W-1:0] line;
     longint          word;
@@ -1116,6 +1148,8 @@ module mcs_tb;
     int              kind;
     bit [31:0]       value;
     bit              answered;
+    bit              answered_ok;
+    string           outcomes;
 
     watchdog_limit = 40000;
     u_ring.background = 1'b1;
@@ -1183,6 +1217,22 @@ module mcs_tb;
     for (int offset = 0; offset < 33; offset += 3) begin
       short_reset_during_write(offset);
     end
+
+    // short resets across ring reads, one core cycle apart
+    outcomes = "";
+    for (int offset = 0; offset < READ_SWEEP_TOP; offset++) begin
+      ring_write(REG_CTRL, CTRL_EFFICIENCY);
+      short_reset_during_read(REG_CTRL, CTRL_EFFICIENCY, 0, offset, answered_ok);
+      outcomes = {outcomes, answered_ok ? "o" : "e"};
+    end
+    note($sformatf("top register reads hit by a core reset, by offset: %s", outcomes));
+    outcomes = "";
+    for (int offset = 0; offset < READ_SWEEP_PARTITION; offset++) begin
+      ring_write(qsched_register(2, T_RP), 60 + offset);
+      short_reset_during_read(qsched_register(2, T_RP), 60 + offset, TIMING_RESET[T_RP], offset, answered_ok);
+      outcomes = {outcomes, answered_ok ? "o" : "e"};
+    end
+    note($sformatf("partition register reads hit by a core reset, by offset: %s", outcomes));
 
     start_block(1'b0, profile_a);
     random_traffic(100, 40, 3, 8, 4);
@@ -2197,6 +2247,25 @@ module mcs_tb;
     random_traffic(200, 40, 3, 8, 4);
     wait_fabric(6000);
     drain(3000);
+
+    // status after a start without traffic
+    core_reset(20);
+    check_banks_closed(4'hF, "after a core reset");
+    start_block(1'b0, profile_a);
+    wait_release(3000);
+    check_banks_closed(4'hF, "after the start");
+    ring_write(REG_CTRL, 0);
+    check_register(REG_CTRL, 'hF, CTRL_START, "CTRL after a later write of 0");
+    void'(read_line(make_line(1, 4, 9, 0), 0));
+    drain(1000);
+    check_banks_closed(4'h3, "with a row open in pair 1");
+  endtask
+
+  task automatic check_banks_closed(input bit [3:0] closed, input string what);
+    for (int s = 0; s < 4; s++) begin
+      check_register(qsched_register(s, QREG_QSTATUS), 'h80, closed[s] ? 'h80 : 0,
+                     $sformatf("QSTATUS of sub-channel %0d %s", s, what));
+    end
   endtask
 
   // ------------------------------------------------------------------ timing

@@ -235,7 +235,8 @@ if {$mode ne "flow"} {
   set_false_path -hold -from $ring_request_registers -to [get_clocks clk]
 
   # The core holds its error flag and read data steady while the acknowledge is
-  # high, and the ring side samples them only after the synchronized acknowledge.
+  # high, core resets included, and the ring side samples them only after the
+  # synchronized acknowledge.
   set core_response_registers [get_cells {u_ring_bridge/core_error* u_ring_bridge/core_rdata*}]
   set ring_response_registers [get_cells {u_ring_node/response_error* u_ring_node/response_data*}]
   set_max_delay 1111 -ignore_clock_latency -from $core_response_registers -to $ring_response_registers

@@ -107,6 +107,8 @@ PARTITIONS := mcs_qsched mcs_frontend
 
 # Each run compares its main figures with runs/signoff.csv, which a run of
 # its own with --record writes after a change of the design.
+# SIGNOFF_FLAGS=--record makes the three runs of make signoff write it.
+SIGNOFF_FLAGS ?=
 # Threads of each sign-off run. A partition's run overlaps the top's flow
 # (TOP_CORES, 8), so 3 + 3 + 8 fill 15 cores without oversubscribing them.
 SIGNOFF_JOBS ?= 3
@@ -141,10 +143,10 @@ top-build: $(addprefix flow-,$(PARTITIONS))
 signoff-mcs_qsched: flow-mcs_qsched
 signoff-mcs_frontend: flow-mcs_frontend
 $(addprefix signoff-,$(PARTITIONS)):
-	signoff run signoff/$(subst signoff-,,$@).toml --out build/signoff/$(subst signoff-,,$@) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(subst signoff-,,$@).toml --out build/signoff/$(subst signoff-,,$@) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-mcs_top: top-build
-	signoff run signoff/mcs_top.toml --out build/signoff/mcs_top -j $(TOP_SIGNOFF_JOBS)
+	signoff run signoff/mcs_top.toml --out build/signoff/mcs_top -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Hand-off views

@@ -339,10 +339,11 @@ cycles at the reset value, 3.9 us), also while frozen and during BIST, and
 nothing else refreshes the DRAM. At most eight refreshes are owed, as the DRAM
 allows. Refresh pauses in two cases:
 
-- from a core reset until the release that follows it, since the refresh
-  timers restart at the release and a core reset clears the owed count
-- from the PREA of a switch until its release, which keeps REF out of the
-  DFI handshake
+- from a core reset until the end of the start handshake that follows it,
+  since the refresh timers restart there and a core reset clears the owed
+  count
+- from the PREA of a switch until the end of its handshake, which keeps REF
+  out of the DFI handshake
 
 A refresh that falls due with eight already owed is lost. The queue scheduler
 of that sub-channel then sets QSTATUS.REFRESH_DROPPED (bit 8 of QSTATUS, at
@@ -644,8 +645,8 @@ and every own check passed. Table 17 lists what stands open or thin.
      - ``scan_in`` must not change before the reference edge of section 5
        plus its hold budget; the margin is thin, not missed
    * - Refresh across a core reset
-     - refresh stops from a core reset to the release, and the owed count is
-       cleared
+     - refresh stops from a core reset to the end of the start handshake, and
+       the owed count is cleared
      - the bounds of section 8
    * - Mutant survivors
      - three survivors of signoff's draws (the queue scheduler's tRRD

@@ -51,7 +51,11 @@ scan_out        out   104   scan chain outputs, one a chain
 A request is a 96-bit command. A write request is followed by its two write
 beats on ``fab_wdat_*``, in the order in which write commands were accepted.
 A beat is never accepted before its command. ``fab_req_ready`` and
-``fab_wdat_ready`` are registered outputs.
+``fab_wdat_ready`` are registered outputs. An offer on either port may be
+changed or withdrawn before it is accepted. Requests accepted after a write,
+reads to other sectors included, wait in the block until both beats of that
+write have arrived. The fabric must therefore send the beats of every write
+without waiting for the completion of a later request.
 
 =============== ===== ===== =====================================================
 Port            Dir   Width Description
@@ -132,10 +136,14 @@ The metadata cache is direct mapped with 256 sets. The set of a line is
 {column bits 5:4, bank, pair, row bit 0}, and the cache tag is row bits 15:1.
 
 The read-return block must send the fill of a metadata read within 512 cycles
-of its report on ``rdc_*``. A fill is seen by every request accepted on the
-port from the cycle before the fill onwards. A fill that arrives while
-CTRL.BIST_MODE is 1 is held in its miss-table entry and written once
-BIST_MODE is cleared.
+of its report on ``rdc_*``. A request to a line of the filled word sees the
+fill if it was accepted from the cycle before the fill on, and not if it was
+accepted earlier. A request to a line of the word that the fill replaces still
+hits that word if it was accepted no later than two cycles after the fill. A
+request accepted later may hit that word or miss, up to four cycles after the
+fill, or longer while other fills are waiting to be written into the cache. A
+fill that arrives while CTRL.BIST_MODE is 1 is held in its miss-table entry
+and written once BIST_MODE is cleared.
 
 2.4 DFI command and write data (south edge)
 -------------------------------------------
@@ -397,41 +405,45 @@ PRE goes ahead of other sectors' row hits. The held commands follow the state
 of the sector's bank about five cycles late. Refresh still comes first, and a
 command already chosen before the sector was aged may issue ahead of it.
 
-Each sub-channel issues REF once every tREFI cycles on average, from the
-release after reset on, also while the block is frozen. It first closes its
-open banks with PRE, and issues no other command for tRFC cycles after REF.
-No REF is issued between a metadata read and its data command, nor from the
-PREA of a switch until its release. Refreshes held back in that time are
+Each sub-channel issues REF once every tREFI cycles on average, from the end
+of the start handshake on, also while the block is frozen. A changed tREFI
+takes effect from the next expiry. A sub-channel first closes its open banks
+with PRE, and issues no other command for tRFC cycles after REF. No REF is
+issued between a metadata read and its data command, nor from the PREA of a
+switch until the end of its handshake. Refreshes held back in that time are
 issued after it, at most eight being owed.
 
 Every request looks up the metadata cache. A hit checks a read's tag and
 reports tag ok or tag fail. A miss reports its data reads as unchecked and
 issues one metadata read, which the owning sub-channel issues in the same
-row-open window as the sector's data command and ahead of it. A second miss to
-a line whose metadata is pending issues no second metadata read. The metadata
-read reports the miss-table index in ``rdc_id``. Its fill writes the cache.
+row-open window as the sector's data command and ahead of it. A miss to any
+line of a metadata word whose read is pending issues no second metadata read.
+The metadata read reports the miss-table index in ``rdc_id``. Its fill writes
+the cache.
 
 4.3 Where requests meet
 -----------------------
 
 Table 13 states the outcome wherever requests meet on one address or resource.
 
-============================================== ===========================================================================
-Case                                           Outcome
-============================================== ===========================================================================
-two requests to one 32-byte sector             issue in acceptance order, reads and writes alike
-requests to different sectors                  order is free
-a miss to a line whose metadata is pending     no second metadata read, the sector is unchecked
-a fill against lookups of the same line        a request accepted from the cycle before the fill on sees the filled tag
-a fill to an index that is not waiting         discarded
-a write beat against a granted write's read    the read goes first, the beat is stored one cycle later, data stays correct
-a ring access during a core reset              error response, not executed
-a ring access raised across a core reset       error response, not executed
-BIST start during traffic                      refused, STATUS.BIST_REFUSED
-a switch requested during BIST                 refused, STATUS.SWITCH_REFUSED
-BIST_MODE written outside a drained freeze     ignored
-both sub-channels of a pair nominate together  round robin, each gets half of the slots
-============================================== ===========================================================================
+============================================================ ==================================================================================================================
+Case                                                         Outcome
+============================================================ ==================================================================================================================
+two requests to one 32-byte sector                           issue in acceptance order, reads and writes alike
+requests to different sectors                                order is free
+a miss to any line of a word whose metadata read is pending  no second metadata read, the sector is unchecked
+a fill against lookups of the filled word                    a request accepted from the cycle before the fill on sees the filled tags, an earlier one does not
+a fill against lookups of the word that it replaces          a request accepted up to two cycles after the fill hits the old word, a later one may hit it or miss (section 2.3)
+a fill to an index that is not waiting                       discarded
+a write to a metadata column against lookups of its word     lookups see the written tags only once the word has been filled from a metadata read issued after the write
+a write beat against a granted write's read                  the read goes first, the beat is stored one cycle later, data stays correct
+a ring access during a core reset                            error response, not executed
+a ring access raised across a core reset                     error response, not executed
+BIST start during traffic                                    refused, STATUS.BIST_REFUSED
+a switch requested during BIST                               refused, STATUS.SWITCH_REFUSED
+BIST_MODE written outside a drained freeze                   ignored
+both sub-channels of a pair nominate together                round robin, each gets half of the slots
+============================================================ ==================================================================================================================
 
 4.4 Frequency-set switch
 ------------------------
@@ -446,28 +458,32 @@ released. The sequence ends within 2,000 cycles of a drained queue.
 ------------------------
 
 CTRL.TEST_FREEZE runs the freeze and drain steps of a switch and then holds
-the block. STATUS.TEST_FROZEN then reads 1. BIST_MODE can then be set, and
-BIST_START runs March C- with a solid and a checkerboard background on all
-ten macros at once. The run takes 5,120 cycles and at most 10,000. Each
-macro's pass or fail is in BIST_RESULT. A queue scheduler finishes its own
-run after 1,280 cycles, and from the first cycle in which its QBIST shows done,
-the failed bits hold the result of its whole run, the last compare included.
-At the end of every run the metadata cache is emptied, so the first lookups
-after it miss. Software clears BIST_MODE and then TEST_FREEZE to release
-traffic.
+the block. STATUS.TEST_FROZEN then reads 1. A start or switch that ends while
+TEST_FREEZE is set completes its handshake, and a switch its set change, but
+traffic is not released. The block then holds in the test freeze with
+STATUS.TEST_FROZEN at 1. BIST_MODE can then be set, and BIST_START runs
+March C- with a solid and a checkerboard background on all ten macros at once.
+The run takes 5,120 cycles and at most 10,000. Each macro's pass or fail is in
+BIST_RESULT. A queue scheduler finishes its own run after 1,280 cycles, and
+from the first cycle in which its QBIST shows done, the failed bits hold the
+result of its whole run, the last compare included. At the end of every run
+the metadata cache is emptied, so the first lookups after it miss. Software
+clears BIST_MODE and then TEST_FREEZE to release traffic.
 
 4.6 Reset of one clock domain alone
 -----------------------------------
 
 A core reset alone clears every core register. ``fab_req_ready`` and
 ``fab_wdat_ready`` are low from the fourth ``clk`` edge after ``rst_n`` falls.
-Commands already on a DFI port complete with their write data and their
-completion report. The ring keeps passing flits and answers accesses to core
-registers with an error response. A request that the ring had raised before the
-reset is answered with an error response and is not executed. A reset too
-short for the ring side to see can let an access complete normally before it,
-but never after it. No fabric port accepts a transfer until the release of
-section 4.1. The DRAM gets no refresh between a core reset and that release.
+A command can still appear on a DFI port in the cycle after the fourth edge,
+and none appears from the fifth. Commands already on a DFI port complete with
+their write data and their completion report. The ring keeps passing flits and
+answers accesses to core registers with an error response. A request that the
+ring had raised before the reset is answered with an error response and is not
+executed. A reset too short for the ring side to see can let an access
+complete normally before it, but never after it. No fabric port accepts a
+transfer until the release of section 4.1. The DRAM gets no refresh between a
+core reset and the end of the start handshake.
 
 A ring reset alone clears the ring node. ``ring_out_valid`` is low from the
 third ``ring_clk`` edge after ``ring_rst_n`` falls, an access in progress is

@@ -243,8 +243,8 @@ A lookup that misses allocates one of 12 miss-table entries and sets the
 metadata flag on the sector whose sub-channel holds the line's metadata column
 (interface specification, section 2.3). That queue scheduler issues the
 metadata read in the same row-open window as the sector's data command
-(section 2.5). The line's data reads report unchecked. A second miss to a line
-whose entry is still waiting issues no second metadata read.
+(section 2.5). The line's data reads report unchecked. A miss to any line of
+a word whose entry is still waiting issues no second metadata read.
 
 The read-return block sends the metadata word back on ``rdc_fill_*`` with the
 miss-table index from the read's report, within 512 cycles of that report.
@@ -490,15 +490,15 @@ effect then completes with its write data and its report.
 4.1 Start after reset
 ---------------------
 
-After a core reset the block is frozen, and both timing sets take each
-TIMING write. Software writes the timing parameters and sets CTRL.START. The
-sequencer then waits until at least 1,024 cycles have passed since the reset
-ended and ``dfi_init_complete`` is high, has each sub-channel issue PREA,
-which closes any row that the reset left open (review finding C1), runs the
-DFI handshake for frequency set 0 and releases traffic.
-STATUS.RELEASED then reads 1, and from then on a TIMING write reaches only
-the inactive set. START is cleared by a core reset. Once it has been set, a
-later write of 0 neither stops nor undoes the start.
+After a core reset the block is frozen, and both timing sets take each TIMING
+write. Software writes the timing parameters and sets CTRL.START. Once START
+is set, a TIMING write reaches only the inactive set. The sequencer then waits
+until at least 1,024 cycles have passed since the reset ended and
+``dfi_init_complete`` is high, has each sub-channel issue PREA, which closes
+any row that the reset left open (review finding C1), runs the DFI handshake
+for frequency set 0 and releases traffic. STATUS.RELEASED then reads 1. START
+is cleared by a core reset. Once it has been set, a later write of 0 neither
+stops nor undoes the start.
 
 The start waits for software because a core reset returns both timing sets to
 their reset values. A PHY that answers the handshake quickly would otherwise
@@ -523,19 +523,20 @@ frequency set. The message model found this case (design review, M1).
 -----------
 
 Each queue scheduler has a refresh timer that counts tREFI of the active set
-from the release after reset. It keeps counting while the block is frozen, in
-a test freeze and during BIST. Each expiry owes one refresh, and up to 8 can
-be owed. A sub-channel that owes a refresh stops nominating ACT, closes its
-open banks with PRE as their bank timers allow, and nominates REF through the
-allocator once all its banks are idle and tRP has passed. It issues no other
-command for tRFC after the REF.
+from the end of the start handshake. A changed tREFI takes effect from the
+next expiry. The timer keeps counting while the block is frozen, in a test
+freeze and during BIST. Each expiry owes one refresh, and up to 8 can be owed.
+A sub-channel that owes a refresh stops nominating ACT, closes its open banks
+with PRE as their bank timers allow, and nominates REF through the allocator
+once all its banks are idle and tRP has passed. It issues no other command for
+tRFC after the REF.
 
 REF is loaded only into an empty nominee register. A metadata read keeps that
 register occupied until its data command (section 2.5), so no REF falls inside
-a metadata window. Refresh is also held back from the precharge-all step of
-a switch until its release, which keeps REF out of the DFI handshake. The
-refreshes owed meanwhile go out once traffic is released. The message model
-found the metadata-window case (design review, M2).
+a metadata window. Refresh is also held back from the precharge-all step of a
+switch until its DFI handshake ends, which keeps REF out of the handshake. The
+refreshes owed meanwhile go out after it. The message model found the
+metadata-window case (design review, M2).
 
 An expiry that finds 8 refreshes owed, with no REF granted in the same cycle,
 is lost, because the DRAM allows no more than 8 postponed refreshes. A long
@@ -661,7 +662,7 @@ The beat port stays open after the freeze because under back-to-back writes
 some accepted write always lacks its second beat, and closing both ports at
 once would stall the drain. The drain waits for the queues and not for
 outstanding fills, which are taken in every state (section 2.2). Refresh goes
-on until step 4 and resumes at the release (section 4.2). Register writes
+on until step 4 and resumes when step 5 ends (section 4.2). Register writes
 reach only the inactive set, so software writes the new set before it
 requests the switch.
 
@@ -699,8 +700,8 @@ write-data and completion pipelines follow four cycles later (section 3.3). The
 bank machines restart idle, and the PREA of the start after reset closes the
 rows that were left open in the DRAM. No fabric port accepts a transfer until
 that start has released traffic, and fills are discarded for 1,024 cycles. The
-refresh timers restart at the release, and the DRAM gets no refresh between
-the reset and the release.
+refresh timers restart at the end of the start handshake, and the DRAM gets no
+refresh between the reset and that point.
 
 During a core reset the ring node keeps passing flits and answers accesses to
 core registers with an error response. An acknowledge that was raised before

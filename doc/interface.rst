@@ -438,7 +438,7 @@ a fill to an index that is not waiting                       discarded
 a write to a metadata column against lookups of its word     lookups see the written tags only once the word has been filled from a metadata read issued after the write
 a write beat against a granted write's read                  the read goes first, the beat is stored one cycle later, data stays correct
 a ring access during a core reset                            error response, not executed
-a ring access raised across a core reset                     error response, not executed
+a ring access raised across a core reset                     error response, not executed, unless answered before the reset
 BIST start during traffic                                    refused, STATUS.BIST_REFUSED
 a switch requested during BIST                               refused, STATUS.SWITCH_REFUSED
 BIST_MODE written outside a drained freeze                   ignored
@@ -479,11 +479,12 @@ A command can still appear on a DFI port in the cycle after the fourth edge,
 and none appears from the fifth. Commands already on a DFI port complete with
 their write data and their completion report. The ring keeps passing flits and
 answers accesses to core registers with an error response. A request that the
-ring had raised before the reset is answered with an error response and is not
-executed. A reset too short for the ring side to see can let an access
-complete normally before it, but never after it. No fabric port accepts a
-transfer until the release of section 4.1. The DRAM gets no refresh between a
-core reset and the end of the start handshake.
+ring had raised before the reset and that the core had not answered is
+answered with an error response, and it is not executed unless a partition
+access was already under way. An answer that the core gave before the reset
+reaches the ring unchanged. No access completes after the reset. No fabric
+port accepts a transfer until the release of section 4.1. The DRAM gets no
+refresh between a core reset and the end of the start handshake.
 
 A ring reset alone clears the ring node. ``ring_out_valid`` is low from the
 third ``ring_clk`` edge after ``ring_rst_n`` falls, an access in progress is

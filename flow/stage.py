@@ -19,7 +19,8 @@ import yaml
 
 
 # settings that name no input of a stage
-IGNORED = {"WORK_HOME", "DESIGN_CONFIG", "CHECK_STAGE", "REPORT_STAGE", "PICTURE_STAGE", "ROUTE_CORES"}
+IGNORED = {"WORK_HOME", "DESIGN_CONFIG", "CHECK_STAGE", "REPORT_STAGE", "PICTURE_STAGE", "ROUTE_CORES",
+           "SIGNOFF_FLAGS", "SIGNOFF_JOBS", "TOP_SIGNOFF_JOBS"}
 
 # variables that name files the flow writes, whose content is no input
 OUTPUTS = {"GDS_FINAL_FILE", "GDS_MERGED_FILE"}

@@ -10,42 +10,34 @@ full scan.
 
 ![Routed top level with its five partitions, run 62](runs/mcs_top_routed_run62.png)
 
-**Status: release 1.0.1 is not released.** The top signs off on the
-queue scheduler's second tree database at commit d8d6659; on the first (run 69)
-it fails the record on cell area, and no `make signoff` from an empty build folder has
-passed on that commit (record r22).
+**Status: release 1.0.1 is not released, and the top is not signed off on
+the current RTL.** Commits 0562ad0 and 54d2932 mend three faults found at
+the ports and in the clock crossings (record r23): QSTATUS bit 7 (all banks
+closed) now reads the bank machines, CTRL.START stays set until a core reset,
+and the ring bridge keeps a raised acknowledge and its response through a
+core reset until the request falls. The first changes mcs_qsched, the others
+mcs_top, and the bench has a test of each that fails on the RTL before it.
 
-- Runs 63 to 65: `make signoff NUM_CORES=4` from an empty build folder on
-  ce4fd38 (design files of 3418b91), on a new machine of 15 cores and
-  47 GB: SIGNOFF PASS at mcs_frontend and at mcs_qsched, whose one-thread
-  clock-tree stage wrote the second database there, every figure equal to
-  runs 60 and 61. The run was stopped in the top's detailed route once
-  the cause below was found, so no top sign-off, own check or hand-off
-  ran in it.
-- The cause: the flow's hold repair walks a register's worst path and
-  puts a hold cell after every driver whose loads miss the margin. On
-  fab_req_valid to req_valid_q, whose AND3 also takes the registered
-  fab_req_ready, a miss on the ready register's own path put a third hold
-  cell after the shared gate, and that path became the top's worst
-  (+0.144 ns in run 62). Commit d8d6659 puts one hold cell on the ready
-  register's branch into the gate ahead of the repair
-  (flow/mcs_top/cts_post.tcl), for req_valid_q and wdat_valid_q.
-- Run 66: the top at d8d6659 on the partitions of runs 63 and 64 (second
-  database): SIGNOFF PASS, 30 passed, setup +0.153 ns at SS, hold
-  +0.0100 ns at FF, 14,032 cells, IR 1.29%. It wrote the sign-off record
-  now in runs/signoff.csv. `make flat` on it: FLAT PASS in every mode and
-  corner, setup +33.6 ps at SS and hold +6.6 ps at FF; `make handoff
-  RUN=66` then built every view (66 files, 904 MB) in 6 min 37 s, as a
-  trial, not a release.
-- Runs 67 to 69: the queue scheduler built on its first database (tree_first.orient) in a second folder, SIGNOFF PASS at both partitions (setup +0.0335 ns at mcs_qsched, equal to runs 44 and 53); its top at d8d6659 (run 69) gave SIGNOFF FAIL on the record alone: setup +0.172 ns lies within the bound of run 66's +0.153 ns, but its cell area is 2.6% below, outside the 2% bound, from fewer hold cells.
-- What still moves with the build: the worst setup paths are fabric
-  write-data inputs, whose hold cells number two or three. The flow's
-  extra 20 ps of minimum input delay on the fabric inputs puts their hold
-  need (57 to 72 ps in the flow's view) on the step between two and three
-  cells; without it no input had a third after the top's clock-tree stage
-  on the second database (run 70, a trial of that stage only, record
-  r22). That change has not been routed or signed off, and is not
-  committed.
+- Runs 71 and 72: both partitions from an empty build folder (the queue
+  scheduler on 0562ad0, the front end unchanged) reached GDS. Their sign-off
+  runs on 4d64ee3 (`SIGNOFF_FLAGS=--record`) were stopped at landing. The
+  front end's had failed gatesim by then: the ring node's new assertion
+  (response_held) fires in the gate-level runs from random starts, because
+  it judges the response before the ring reset has acted. Every other check
+  that had finished passed. runs/signoff.csv is unchanged (run 66 and
+  earlier).
+- Run 73: the top's flow on 4d64ee3 was stopped in global placement at
+  landing. No sign-off of the top, make flat, make scan, make bist-gl, make
+  checks, make maps or make handoff has run on the mended RTL.
+- Checks that did run on the mended RTL: the bench on RTL (16 of 16 items, in
+  62 s together), coverage (100%), mutants (the one known survivor),
+  make xcheck, make proofs, make proofs-bad, make model, and CI (12 passed,
+  0 failed).
+- What still moves with the build: the worst setup paths of the top are
+  fabric write-data inputs, whose hold cells number two or three. The
+  flow's extra 20 ps of minimum input delay on the fabric inputs puts
+  their hold need (57 to 72 ps in the flow's view) on the step between two
+  and three cells (record r22, run 70). That has not been changed.
 
 What changed (records r20 to r22): the queue scheduler's clock-tree stage
 writes one of two databases from one placement, picked by the size of the
@@ -67,21 +59,25 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: at d8d6659 the top passed on the second tree database (run 66, which wrote the record), the partitions of an empty-folder build on ce4fd38 passed (runs 63 and 64), the top on the first database is run 69 (record r22); no make signoff from an empty folder has passed on d8d6659 | | candidate: register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO, orientation setting of the tree stage |
+| 1.0.1 | not released | none: on the mended RTL of 0562ad0 and 54d2932 the partitions reached GDS (runs 71 and 72, record r23) and no level has signed off; before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23, register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
 
-Open: the top is not yet shown to sign off on both of the queue
-scheduler's tree databases against one record: the fabric write-data
-inputs carry two or three hold cells depending on the build, which moves
-the top's worst setup path by about 25 ps, above the record's bound of
-22.2 ps (record r22, "Still open"). Release 1.0.1 has no passing make
-signoff from an empty build folder, and make handoff has not run on it.
-Commit 72ddd51's build (runs 43 to 45) signed off on the first database
-only. The hold ECO's DRT-1231 of run 54 did not come back on 4a0eee0 or
-3418b91, and no change tried cured it (run 57). The SRAMs are abstract
-macros with typical-only views, so power and IR are estimates. Refresh
-stops across a core reset (integration notes, section 8). signoff counts
-the three survivors of its mutant draws, which make proofs shows to be
-equal in behaviour.
+Open: the ring node's assertion must not judge before the ring reset has
+acted, since it fails gatesim from random starts (record r23). No level has
+signed off on the mended RTL and the top has not reached GDS on it, so no
+level set has passed together since runs 43 to 45, and no make signoff
+from an empty build folder has passed on a commit of release 1.0.1. make
+handoff has not run on it. The fabric write-data inputs carry two or three
+hold cells depending on the build (record r22). The files
+flow/mcs_qsched/tree_first.orient and tree_second.orient give the two
+clock-tree databases of the queue scheduler's placement at 520ee74 and
+earlier; the mended RTL gives another placement, so they no longer apply,
+and the build and CI do not use them. The hold ECO's DRT-1231 of run 54 did
+not come back on 4a0eee0 or 3418b91, and no change tried cured it (run 57).
+The SRAMs are abstract macros with typical-only views, so power and IR are
+estimates. Refresh stops across a core reset (integration notes, section 8).
+signoff counts the survivors of its mutant draws, which make proofs shows to
+be equal in behaviour. The bench's runs take 62 s together, above the 40 s
+that signoff advises.
 
 ## Targets and results
 
@@ -132,7 +128,9 @@ at +61 ps on the queue scheduler's second tree database. Commits 4a0eee0
 and 3418b91 put register stages on the next three such paths (the BIST
 flags into the register block, the slot parity, CTRL.BIST_MODE into each
 partition), after the setup reports of run 49 (record r20) and of run 58
-at global route (record r21).
+at global route (record r21). Commits 0562ad0 and 54d2932 mend QSTATUS bit 7,
+CTRL.START and the ring response under a core reset, after directed tests at
+the ports and a review of the clock crossings (record r23).
 
 ## Layout of the repository
 
@@ -174,7 +172,8 @@ Layout pictures need ImageMagick's `convert`.
 | `make flat` | flat timing and clock report across the levels from their sign-off runs, func, bist and shift at SS and FF, under build/flat |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then every own check |
 | `flow/tree_trial.sh LEVEL BUILD_ROOT TRIAL_ROOT [NAME=VALUE ...]` | the level's clock-tree stage again on its placement in a scratch folder, with the variables added to the environment; prints the database's MD5 and HPWL (record r20) |
-| `make signoff MCS_TREE_ORIENT_mcs_qsched=flow/mcs_qsched/tree_first.orient` | the same, with the queue scheduler built on its first tree database (tree_second.orient: the second) |
+| `make signoff MCS_TREE_ORIENT_mcs_qsched=flow/mcs_qsched/tree_first.orient` | at 520ee74 and earlier, the same with the queue scheduler built on its first tree database (tree_second.orient: the second); the files do not apply to later placements |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, with each sign-off run writing its figures to runs/signoff.csv after a change of the design |
 | `make handoff RUN=N` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, IR reports and one SDC per mode of every level, the maps and the flat timing reports, under build/handoff with MANIFEST.csv |
 
 The test command is `make ci`. CI calls .ci/run, which links build/ to a new
@@ -183,9 +182,9 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 11 min 16 s on commit d8d6659 (12 passed,
-0 failed), in a fresh clone with an empty HOME while top-level flow runs
-used the other cores; on commit b9610f8 it took 11 min 43 s.
+an empty folder a CI run took 21 min 31 s on commit 88cdee9 (12 passed,
+0 failed), in a fresh clone with an empty HOME while a partition's detailed
+route used four other cores; on commit d8d6659 it took 11 min 16 s.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

@@ -88,7 +88,7 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 68  mcs_qsched   first tree, PASS         +0.033   0.000    +0.0052   0        0   14,172 um2, 51.45%           r22
 69  mcs_top      first tree, FAIL record  +0.172   0.000    +0.0087   0        0   700.24 x 135.6 um            r22
 70  mcs_top      clock tree, input margin +0.179   0.000    +0.007    \-       \-  700.24 x 135.6 um            r22
-71  mcs_frontend sign-off, gatesim fail  \-       \-       \-        \-       \-  8,922 um2, 53.41%            r23
+71  mcs_frontend sign-off, gatesim fail   \-       \-       \-        \-       \-  8,922 um2, 53.41%            r23
 72  mcs_qsched   sign-off stopped         \-       \-       \-        \-       \-  \-                           r23
 73  mcs_top      global placement, stop   \-       \-       \-        \-       \-  700.24 x 135.6 um            r23
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

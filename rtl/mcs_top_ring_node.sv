@@ -96,15 +96,24 @@ module mcs_top_ring_node
 
   // The capture above is unsynchronized and untimed for hold, so the core
   // must not change the response in the ring cycle that ends in it, core
-  // resets included. response_before serves only this assertion.
+  // resets included. response_before and response_judged serve only this
+  // assertion; response_judged keeps it quiet until the first ring reset has
+  // acted, since the power-up state of the handshake is arbitrary.
   logic [32:0] response_before;
+  logic        response_judged = 1'b0;
 
   always_ff @(posedge ring_clk) begin
     response_before <= {core_error, core_rdata};
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst && request && acknowledge_sync) begin
+    if (ring_rst) begin
+      response_judged <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (response_judged && !ring_rst && request && acknowledge_sync) begin
       response_held : assert ({core_error, core_rdata} == response_before);
     end
   end

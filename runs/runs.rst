@@ -91,4 +91,12 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 71  mcs_frontend sign-off, gatesim fail   \-       \-       \-        \-       \-  8,922 um2, 53.41%            r23
 72  mcs_qsched   sign-off stopped         \-       \-       \-        \-       \-  \-                           r23
 73  mcs_top      global placement, stop   \-       \-       \-        \-       \-  700.24 x 135.6 um            r23
+74  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r24
+75  mcs_qsched   make signoff, FAIL clock +0.011   0.000    +0.0076   0        0   14,172 um2, 51.55%           r24
+76  mcs_top      detailed route, stopped  \-       \-       \-        \-       \-  700.24 x 135.6 um            r24
+77  mcs_qsched   clock ECO, DRT-1231      \-       \-       \-        \-       \-  run 75's database            r24
+78  mcs_qsched   clock ECO, stopped       \-       \-       \-        \-       \-  run 75's database            r24
+79  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r24
+80  mcs_qsched   make signoff, FAIL clock +0.011   0.000    +0.0076   0        0   14,172 um2, 51.55%           r24
+81  mcs_top      make signoff, running    \-       \-       \-        0        \-  700.24 x 135.6 um            r24
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

@@ -8,31 +8,35 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 62](runs/mcs_top_routed_run62.png)
+![Routed top level with its five partitions, run 81](runs/mcs_top_routed_run81.png)
 
-**Status: release 1.0.1 is not released, and the top is not signed off on
-the current RTL.** Commits 0562ad0 and 54d2932 mend three faults found at
-the ports and in the clock crossings (record r23): QSTATUS bit 7 (all banks
-closed) now reads the bank machines, CTRL.START stays set until a core reset,
-and the ring bridge keeps a raised acknowledge and its response through a
-core reset until the request falls. The first changes mcs_qsched, the others
-mcs_top, and the bench has a test of each that fails on the RTL before it.
+**Status: release 1.0.1 is not released. On the mended RTL (844794c) the
+front end signs off and the queue scheduler fails one check, the clock-pin
+slew at the typical corner.** Commits 0562ad0 and 54d2932 mend three faults
+found at the ports and in the clock crossings (record r23): QSTATUS bit 7
+(all banks closed) now reads the bank machines, CTRL.START stays set until
+a core reset, and the ring bridge keeps a raised acknowledge and its
+response through a core reset until the request falls. Commit 844794c keeps
+the ring node's assertion on that response quiet until the first ring reset
+has acted, so that gate-level runs from random starts pass (record r24).
 
-- Runs 71 and 72: both partitions from an empty build folder (the queue
-  scheduler on 0562ad0, the front end unchanged) reached GDS. Their sign-off
-  runs on 4d64ee3 (`SIGNOFF_FLAGS=--record`) were stopped at landing. The
-  front end's had failed gatesim by then: the ring node's new assertion
-  (response_held) fires in the gate-level runs from random starts, because
-  it judges the response before the ring reset has acted. Every other check
-  that had finished passed. runs/signoff.csv is unchanged (run 66 and
-  earlier).
-- Run 73: the top's flow on 4d64ee3 was stopped in global placement at
-  landing. No sign-off of the top, make flat, make scan, make bist-gl, make
-  checks, make maps or make handoff has run on the mended RTL.
-- Checks that did run on the mended RTL: the bench on RTL (16 of 16 items, in
-  62 s together), coverage (100%), mutants (the one known survivor),
-  make xcheck, make proofs, make proofs-bad, make model, and CI (12 passed,
-  0 failed).
+- mcs_frontend: SIGNOFF PASS (runs 74 and 79, record r24), gatesim 24 of
+  24.
+- mcs_qsched: SIGNOFF FAIL on clocks alone (runs 75 and 80): 8 of 5,964
+  register clock pins are over the 60 ps slew limit at TT (64.1 ps at
+  worst), on one leaf buffer of each of three queue entries' gated clocks,
+  whose registers lie far apart. Two ECOs that split those leaves on the
+  routed database did not route (runs 77 and 78). A layout with shorter
+  clock leaves needs the clock-tree stage and detailed route again, and the
+  top after it.
+- mcs_top: built on that queue-scheduler layout to GDS (run 81). Its
+  sign-off run passed every check that had finished at landing (slack,
+  clocks, gatesim, lvs, routing, ir and 20 more); drc, mutants, levels,
+  goals and record had not finished (record r24).
+- Own checks on 844794c, each run on its own: make xcheck, make proofs
+  (7 of 7), make proofs-bad, make model, make checks, make maps, make scan
+  and make scan-bad pass. make flat, flat-bad, bist-gl and bist-gl-bad had
+  not finished (record r24).
 - What still moves with the build: the worst setup paths of the top are
   fabric write-data inputs, whose hold cells number two or three. The
   flow's extra 20 ps of minimum input delay on the fabric inputs puts
@@ -59,14 +63,12 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: on the mended RTL of 0562ad0 and 54d2932 the partitions reached GDS (runs 71 and 72, record r23) and no level has signed off; before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23, register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
+| 1.0.1 | not released | none: on 844794c the front end signed off (runs 74 and 79) and the queue scheduler failed the clock-pin slew at TT (runs 75 and 80, record r24); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23 and the assertion of 844794c, register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
 
-Open: the ring node's assertion must not judge before the ring reset has
-acted, since it fails gatesim from random starts (record r23). No level has
-signed off on the mended RTL and the top has not reached GDS on it, so no
-level set has passed together since runs 43 to 45, and no make signoff
-from an empty build folder has passed on a commit of release 1.0.1. make
-handoff has not run on it. The fabric write-data inputs carry two or three
+Open: the queue scheduler's clock-pin slew at TT (64.1 ps against 60 ps
+on 8 pins, runs 75 and 80), so no level set has passed together since
+runs 43 to 45, and no make signoff from an empty build folder has passed
+on a commit of release 1.0.1. make handoff has not run on it. The fabric write-data inputs carry two or three
 hold cells depending on the build (record r22). The files
 flow/mcs_qsched/tree_first.orient and tree_second.orient give the two
 clock-tree databases of the queue scheduler's placement at 520ee74 and
@@ -130,7 +132,9 @@ flags into the register block, the slot parity, CTRL.BIST_MODE into each
 partition), after the setup reports of run 49 (record r20) and of run 58
 at global route (record r21). Commits 0562ad0 and 54d2932 mend QSTATUS bit 7,
 CTRL.START and the ring response under a core reset, after directed tests at
-the ports and a review of the clock crossings (record r23).
+the ports and a review of the clock crossings (record r23). Commit 844794c
+changes only an assertion-only flag of the ring node, after the gate-level
+runs of run 71 (record r24).
 
 ## Layout of the repository
 

@@ -12,7 +12,8 @@ assertion, which judged the response before the ring reset had acted. This
 record mends the assertion (commit 844794c), signs off the front end, finds
 the queue scheduler's layout of run 72 over the clock-pin slew limit at the
 typical corner, tries two ECOs on its routed database that did not route,
-and builds and signs off the top on that layout. All runs of this record
+and builds the top to GDS on that layout; its sign-off run was stopped at
+landing. All runs of this record
 ran on the machine of record r23 (15 cores, 47 GB), from the build folder
 of runs 71 to 73.
 
@@ -114,8 +115,10 @@ detailed route (its stages up to global route were kept from run 76).
   passed lock, size, structure, design, equiv, grid, bench (16 of 16),
   placement, crossings, rtl, parasitics, electrical, slack (45 of 45),
   corners, macros, gatesim (24 of 24), clocks, power, exceptions,
-  constrained, sdc, coverage, routing, ir and lvs by 34 minutes in; drc,
-  mutants, levels, goals and record had not finished then.
+  constrained, sdc, coverage, routing, ir, lvs and mutants; it was stopped
+  at landing 56 minutes in, in drc, so drc, levels, goals and record did
+  not run, it wrote no report.json and runs/signoff.csv holds no figure of
+  it (the rows of mcs_frontend and mcs_qsched there are runs 79 and 80).
 
 Own checks on 844794c, each run on its own (make signoff's own sequence
 was not waited for): make xcheck PASS, make proofs 7 of 7 proved, make
@@ -124,5 +127,13 @@ proofs-bad PASS (every bad case caught), make model PASS, make checks PASS
 and 4.6%, scan chains of at most 299, 332 and 286 flops, and every case of
 tests/cases failing it). make maps PASS, make scan PASS (20, 16 and
 104 chains; 31,312 of 31,312 scan flops at the top, the longest 332), make
-scan-bad PASS. make bist-gl had started; make flat, flat-bad and
-bist-gl-bad need the top's whole sign-off run and had not run.
+scan-bad PASS. make bist-gl was stopped at landing in its build, and
+make flat, flat-bad and bist-gl-bad, which follow the top's whole sign-off
+run, did not run. make handoff did not run. CI was not run in this
+record.
+
+Open at the end of this record: the queue scheduler's clock-pin slew at TT
+(a clock-tree stage that bounds the leaves' spread, or the split above run
+before detailed routing, then the top again); the top's drc, levels, goals
+and record on run 81 or its successor; make flat, bist-gl, flat-bad,
+bist-gl-bad and handoff on the mended RTL; CI on 844794c and later.

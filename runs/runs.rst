@@ -98,5 +98,5 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 78  mcs_qsched   clock ECO, stopped       \-       \-       \-        \-       \-  run 75's database            r24
 79  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r24
 80  mcs_qsched   make signoff, FAIL clock +0.011   0.000    +0.0076   0        0   14,172 um2, 51.55%           r24
-81  mcs_top      make signoff, running    \-       \-       \-        0        \-  700.24 x 135.6 um            r24
+81  mcs_top      sign-off stopped in drc  \-       \-       \-        0        \-  700.24 x 135.6 um            r24
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

@@ -30,13 +30,14 @@ has acted, so that gate-level runs from random starts pass (record r24).
   clock leaves needs the clock-tree stage and detailed route again, and the
   top after it.
 - mcs_top: built on that queue-scheduler layout to GDS (run 81). Its
-  sign-off run passed every check that had finished at landing (slack,
-  clocks, gatesim, lvs, routing, ir and 20 more); drc, mutants, levels,
-  goals and record had not finished (record r24).
+  sign-off run passed every check that finished (slack, clocks, gatesim,
+  lvs, routing, ir, mutants and 19 more) and was stopped at landing in
+  drc; drc, levels, goals and record did not run, so the top is not signed
+  off (record r24).
 - Own checks on 844794c, each run on its own: make xcheck, make proofs
   (7 of 7), make proofs-bad, make model, make checks, make maps, make scan
-  and make scan-bad pass. make flat, flat-bad, bist-gl and bist-gl-bad had
-  not finished (record r24).
+  and make scan-bad pass. make bist-gl was stopped in its build; make
+  flat, flat-bad and bist-gl-bad did not run (record r24).
 - What still moves with the build: the worst setup paths of the top are
   fabric write-data inputs, whose hold cells number two or three. The
   flow's extra 20 ps of minimum input delay on the fabric inputs puts
@@ -68,7 +69,9 @@ No release tag is kept in the repository: a release is named by its commit.
 Open: the queue scheduler's clock-pin slew at TT (64.1 ps against 60 ps
 on 8 pins, runs 75 and 80), so no level set has passed together since
 runs 43 to 45, and no make signoff from an empty build folder has passed
-on a commit of release 1.0.1. make handoff has not run on it. The fabric write-data inputs carry two or three
+on a commit of release 1.0.1. The top's sign-off run on 844794c did not
+finish (run 81), and make flat, make bist-gl and make handoff have not run
+on it. The fabric write-data inputs carry two or three
 hold cells depending on the build (record r22). The files
 flow/mcs_qsched/tree_first.orient and tree_second.orient give the two
 clock-tree databases of the queue scheduler's placement at 520ee74 and
@@ -85,12 +88,16 @@ that signoff advises.
 
 The table gives each target of the requirements against the figure measured,
 with the run that gave it (runs/runs.rst): runs 43 to 45 on commit 72ddd51,
-the last build that signed off at every level. Runs 60 to 62 on 3418b91
-(record r21) meet every target that they measure too, with the top at
-+0.144 ns of setup, +0.0100 ns of hold, 13,731 placed cells and 1.29% IR
-drop on its worse rail, and flat timing at +33.6 ps of setup and +6.6 ps
-of hold; run 59 (first database) has flat timing at +44.8 ps of setup and
-+5.3 ps of hold. SS is 0.63 V and 100 C with 5% OCV
+the last build that signed off at every level. On the mended RTL
+(844794c, record r24) the partitions' runs 79 and 80 give: setup +0.165 ns
+(mcs_frontend) and +0.011 ns (mcs_qsched), hold +0.0065 ns and
++0.0076 ns, register skew at ports 17.7 ps and 21.0 ps, utilization
+53.41% and 51.55%, SLVT 5.8% and 7.9%, IR drop 0.39% and 0.89%, mutants
+100% and 95%, 96.7% and 100%, coverage 100%, 23,670 and 36,550 placed
+cells; the top's run 81 has 104 scan chains of at most 286 flops, 31,312
+scan flops, channels of 10.01 um at most and 4.6% SLVT (make scan, make
+checks). Those runs do not sign off as a set: mcs_qsched fails the
+clock-pin slew at TT. SS is 0.63 V and 100 C with 5% OCV
 and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
 sign-off run are signoff's, on extracted parasitics.
 

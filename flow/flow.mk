@@ -116,8 +116,9 @@ ECO_SKEW_SCRIPT = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/eco_skew.tcl)
 # only the new buffers.
 ECO_HOLD_SCRIPT = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/eco_hold.tcl)
 
-# Tcl that the top's hooks source, which the stages' hashes would miss
-LEVEL_TCL_LIBS = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/clock_branches.tcl flow/scripts/grt_post.tcl)
+# Tcl that a level's hooks source, which the stages' hashes would miss
+LEVEL_TCL_LIBS = $(if $(filter mcs_top,$(LEVEL)),flow/mcs_top/clock_branches.tcl flow/scripts/grt_post.tcl) \
+                 $(if $(filter mcs_qsched,$(LEVEL)),flow/scripts/cts_post.tcl)
 
 flow-final: flow-route
 	$(STAGE) final --after route --orfs-stage final --files $(ECO_SCRIPT) $(ECO_SKEW_SCRIPT) $(ECO_HOLD_SCRIPT) $(LEVEL_TCL_LIBS) --outputs $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.gds -- \

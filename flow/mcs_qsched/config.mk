@@ -37,3 +37,10 @@ export MACRO_ROWS_HALO_Y      = 2
 # Placement
 # ============================================================================
 export PLACE_DENSITY          = 0.62
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The hook of every level, followed by the split of the entries' gated
+# leaves (flow/mcs_qsched/cts_post.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)/mcs_qsched/cts_post.tcl

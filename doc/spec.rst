@@ -1126,8 +1126,17 @@ them early against their flops. ``ring_clk`` enters at the west edge and clocks
 only the ring node.
 
 Inside a partition the tree builder clusters registers in leaves of up to 20
-within 30 um, and the clock gates in groups of up to four within 25 um. Its
-tree is balanced as built, and no repeater is added to a clock net afterwards,
+within 30 um, and the clock gates in groups of up to four within 25 um.
+Behind a clock gate it divides a net only down to 15 sinks a branch, so each
+queue entry's 27 registers hang on two leaves wherever placement put them.
+In the queue scheduler a leaf behind a clock gate with more than 12
+registers over more than 20 um of half-perimeter, or spread over more than
+40 um, is split in two once the tree is built: its buffer drives one group
+of its registers and a second buffer of the same cell, on the same input
+net, the other, each at the centre of its group, so the leaf keeps its depth
+in the tree. Its register clock pins then stay under 37 ps of slew at TT
+against the 60 ps limit (run 84, record r25). The tree is balanced as
+built, and no repeater is added in series on a clock net afterwards,
 because repeaters added after balancing set the queue scheduler's port
 registers up to 66 ps from their mean arrival (run 11, record r12). With
 these settings the port registers of the queue scheduler lie within 45 ps of

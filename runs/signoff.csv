@@ -19,18 +19,18 @@ mcs_qsched,bench_bist_cycles,5126
 mcs_qsched,bench_reads_per_kcycle,1000
 mcs_qsched,bench_steady_from_ns,1555
 mcs_qsched,bench_steady_to_ns,2666
-mcs_qsched,cell_area_um2,5469.41
+mcs_qsched,cell_area_um2,5495.44
 mcs_qsched,core_area_um2,14172.3
 mcs_qsched,die_area_um2,14702.6
 mcs_qsched,excepted_endpoints,0
 mcs_qsched,exceptions,8
-mcs_qsched,hold_slack_ns,0.007618
+mcs_qsched,hold_slack_ns,0.007275
 mcs_qsched,period_ns,1.111
-mcs_qsched,power_mw,19.4511
-mcs_qsched,setup_slack_ns,0.01105
+mcs_qsched,power_mw,19.5013
+mcs_qsched,setup_slack_ns,0.007664
 mcs_qsched,synth_cells,34230
 mcs_qsched,timed_endpoints,38322
-mcs_qsched,wire_length_um,352216
+mcs_qsched,wire_length_um,353686
 mcs_top,bench_bist_cycles,5126
 mcs_top,bench_reads_per_kcycle,1000
 mcs_top,bench_steady_from_ns,1555

@@ -10,34 +10,35 @@ full scan.
 
 ![Routed top level with its five partitions, run 81](runs/mcs_top_routed_run81.png)
 
-**Status: release 1.0.1 is not released. On the mended RTL (844794c) the
-front end signs off and the queue scheduler fails one check, the clock-pin
-slew at the typical corner.** Commits 0562ad0 and 54d2932 mend three faults
-found at the ports and in the clock crossings (record r23): QSTATUS bit 7
-(all banks closed) now reads the bank machines, CTRL.START stays set until
-a core reset, and the ring bridge keeps a raised acknowledge and its
-response through a core reset until the request falls. Commit 844794c keeps
-the ring node's assertion on that response quiet until the first ring reset
-has acted, so that gate-level runs from random starts pass (record r24).
+**Status: release 1.0.1 is not released. On commit fe11366 both
+partitions sign off (runs 83 and 84); the top has no sign-off run on them
+yet.** Commits 0562ad0 and 54d2932 mend three faults found at the ports
+and in the clock crossings (record r23): QSTATUS bit 7 (all banks closed)
+now reads the bank machines, CTRL.START stays set until a core reset, and
+the ring bridge keeps a raised acknowledge and its response through a core
+reset until the request falls. Commit 844794c keeps the ring node's
+assertion on that response quiet until the first ring reset has acted, so
+that gate-level runs from random starts pass (record r24). Commit fe11366
+splits the queue entries' gated clock leaves in the queue scheduler's
+clock-tree stage, which takes its worst register clock-pin slew at TT from
+64.1 ps to 36.3 ps (record r25).
 
-- mcs_frontend: SIGNOFF PASS (runs 74 and 79, record r24), gatesim 24 of
-  24.
-- mcs_qsched: SIGNOFF FAIL on clocks alone (runs 75 and 80): 8 of 5,964
-  register clock pins are over the 60 ps slew limit at TT (64.1 ps at
-  worst), on one leaf buffer of each of three queue entries' gated clocks,
-  whose registers lie far apart. Two ECOs that split those leaves on the
-  routed database did not route (runs 77 and 78). A layout with shorter
-  clock leaves needs the clock-tree stage and detailed route again, and the
-  top after it.
-- mcs_top: built on that queue-scheduler layout to GDS (run 81). Its
-  sign-off run passed every check that finished (slack, clocks, gatesim,
-  lvs, routing, ir, mutants and 19 more) and was stopped at landing in
-  drc; drc, levels, goals and record did not run, so the top is not signed
-  off (record r24).
-- Own checks on 844794c, each run on its own: make xcheck, make proofs
-  (7 of 7), make proofs-bad, make model, make checks, make maps, make scan
-  and make scan-bad pass. make bist-gl was stopped in its build; make
-  flat, flat-bad and bist-gl-bad did not run (record r24).
+- mcs_frontend: SIGNOFF PASS (run 83, record r25), gatesim 24 of 24.
+- mcs_qsched: SIGNOFF PASS (run 84, record r25), on a new layout from the
+  clock-tree stage (run 82); gatesim 24 of 24, clock-pin slew 36.3 ps at
+  TT (at most 60 ps).
+- mcs_top: being built from synthesis on those two partitions (run 85),
+  in detailed route at landing; no sign-off run of it on fe11366. The
+  last top that signed off is run 45 (commit 72ddd51), and the top's
+  run 81 on the queue scheduler of run 72 was stopped in drc (record
+  r24).
+- Own checks on fe11366: make checks-level and checks-level-bad of
+  flow/checks.mk on both partitions pass (utilization 51.74% and 53.41%,
+  SLVT 8.0% and 5.8%, chains of at most 299 and 332 flops); CI ran make
+  xcheck, make proofs and make proofs-bad (12 passed, 0 failed), and
+  make model passes. make scan, make checks at the top, make maps, make
+  flat, make bist-gl and their bad cases need the top's final netlist or
+  sign-off run and were not run on fe11366 (record r25).
 - What still moves with the build: the worst setup paths of the top are
   fabric write-data inputs, whose hold cells number two or three. The
   flow's extra 20 ps of minimum input delay on the fabric inputs puts
@@ -64,15 +65,15 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: on 844794c the front end signed off (runs 74 and 79) and the queue scheduler failed the clock-pin slew at TT (runs 75 and 80, record r24); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23 and the assertion of 844794c, register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
+| 1.0.1 | not released | none: on fe11366 the front end and the queue scheduler signed off (runs 83 and 84, record r25) and the top has no sign-off run; before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23 and the assertion of 844794c, the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
 
-Open: the queue scheduler's clock-pin slew at TT (64.1 ps against 60 ps
-on 8 pins, runs 75 and 80), so no level set has passed together since
-runs 43 to 45, and no make signoff from an empty build folder has passed
-on a commit of release 1.0.1. The top's sign-off run on 844794c did not
-finish (run 81), and make flat, make bist-gl and make handoff have not run
-on it. The fabric write-data inputs carry two or three
-hold cells depending on the build (record r22). The files
+Open: the top on fe11366 (run 85 to GDS, then its sign-off run), so no
+level set has passed together since runs 43 to 45, and no make signoff
+from an empty build folder has passed on a commit of release 1.0.1. make
+scan, make checks, make maps, make flat, make bist-gl, their bad cases and
+make handoff have not run on fe11366 with the top. The
+fabric write-data inputs carry two or three hold cells depending on the
+build (record r22). The files
 flow/mcs_qsched/tree_first.orient and tree_second.orient give the two
 clock-tree databases of the queue scheduler's placement at 520ee74 and
 earlier; the mended RTL gives another placement, so they no longer apply,
@@ -87,38 +88,33 @@ that signoff advises.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured,
-with the run that gave it (runs/runs.rst): runs 43 to 45 on commit 72ddd51,
-the last build that signed off at every level. On the mended RTL
-(844794c, record r24) the partitions' runs 79 and 80 give: setup +0.165 ns
-(mcs_frontend) and +0.011 ns (mcs_qsched), hold +0.0065 ns and
-+0.0076 ns, register skew at ports 17.7 ps and 21.0 ps, utilization
-53.41% and 51.55%, SLVT 5.8% and 7.9%, IR drop 0.39% and 0.89%, mutants
-100% and 95%, 96.7% and 100%, coverage 100%, 23,670 and 36,550 placed
-cells; the top's run 81 has 104 scan chains of at most 286 flops, 31,312
-scan flops, channels of 10.01 um at most and 4.6% SLVT (make scan, make
-checks). Those runs do not sign off as a set: mcs_qsched fails the
-clock-pin slew at TT. SS is 0.63 V and 100 C with 5% OCV
-and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
+with the run that gave it (runs/runs.rst). The partitions' figures are
+those of runs 83 (mcs_frontend) and 84 (mcs_qsched) on commit fe11366,
+which signed off; the top's, the flat timing's and the figures that need
+the whole chip are still those of runs 43 to 45 on commit 72ddd51, the last
+build that signed off at every level, since the top has no sign-off run on
+fe11366 (run 85 was being built at landing). SS is 0.63 V and 100 C with 5%
+OCV and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
 sign-off run are signoff's, on extracted parasitics.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.033 ns, mcs_frontend +0.165 ns, mcs_top +0.145 ns; flat +0.045 ns | 44, 43, 45; make flat on them | met |
-| Hold at FF | >= 0 | mcs_qsched +0.0052 ns, mcs_frontend +0.0065 ns, mcs_top +0.0093 ns; flat +0.0053 ns, on a scan link inside each mcs_qsched, and +0.0089 ns across the boundaries | 44, 43, 45; make flat on them | met |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 45.1 ps, mcs_frontend 17.7 ps, mcs_top 25.7 ps | 44, 43, 45 | met |
-| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 43 to 45 | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench and on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone | runs 43 to 45; make bist-gl on them | met |
-| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.45%, 53.41% (signoff) | 44, 43 | met within 1 point |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.0077 ns, mcs_frontend +0.165 ns; mcs_top +0.145 ns and flat +0.045 ns on runs 43 to 45 | 84, 83; 45 and make flat on 43 to 45 | met |
+| Hold at FF | >= 0 | mcs_qsched +0.0073 ns, mcs_frontend +0.0065 ns; mcs_top +0.0093 ns, flat +0.0053 ns on a scan link inside each mcs_qsched and +0.0089 ns across the boundaries, on runs 43 to 45 | 84, 83; 45 and make flat on 43 to 45 | met |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 23.1 ps, mcs_frontend 17.7 ps; mcs_top 25.7 ps | 84, 83; 45 | met |
+| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 83 and 84 (and 43 to 45) | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench (runs 83 and 84); on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone, 5,126 on runs 43 to 45 | 83, 84; make bist-gl on 43 to 45 | met |
+| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.74%, 53.41% (signoff) | 84, 83 | met within 1 point |
 | Channels between partitions | at most 12 um | 10.01 um widest | make checks on 45 | met |
-| SLVT share | at most 35% of cells | 8.5% mcs_qsched, 5.8% mcs_frontend, 5.8% mcs_top | make checks on 44, 43, 45 | met |
-| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by make checks | 43, 44, 45 | met |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched), 16 of at most 332 (mcs_frontend), 104 of at most 282 at the top; all 31,280 flops on a chain, only the 452 clock-gate latches off | make scan and make checks on runs 43 to 45 | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%, mcs_top VDD 0.93% and VSS 1.30%; at most 2.17% top and partition together (VSS at u_qsched3) | 44, 43, 45 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top); the three survivors of the draws proved equal in behaviour by make proofs | 44, 43, 45 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | 43 to 45 | met |
+| SLVT share | at most 35% of cells | 8.0% mcs_qsched, 5.8% mcs_frontend (runs 84 and 83); 5.8% mcs_top (run 45) | checks-level on 84, 83; make checks on 45 | met |
+| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by the target checks | 84, 83; 45 | met |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched, run 84), 16 of at most 332 (mcs_frontend, run 83); at the top (runs 43 to 45) 104 of at most 282, all 31,280 flops on a chain, only the 452 clock-gate latches off | checks-level on 84, 83; make scan and make checks on 43 to 45 | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%; mcs_top VDD 0.93% and VSS 1.30%, at most 2.17% top and partition together (VSS at u_qsched3) on run 45 | 84, 83; 45 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top, run 45); the three survivors of the draws proved equal in behaviour by make proofs | 84, 83; 45 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | 84, 83; 45 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
 | Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 45 | met |
-| Placed cells | about 117,000 | 182,674 (23,670 mcs_frontend, 4 x 36,426 mcs_qsched, 13,300 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 43, 44, 45 | plan corrected |
+| Placed cells | about 117,000 | 36,697 per mcs_qsched (run 84) and 23,670 mcs_frontend (run 83); 182,674 in all on runs 43 to 45 (4 x 36,426 mcs_qsched, 13,300 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 84, 83; 43 to 45 | plan corrected |
 
 The run records under runs/ give the causes and fixes behind each figure.
 
@@ -193,9 +189,10 @@ removes the folders of earlier runs that have ended, so no run starts from
 old results. CI runs in three lanes side by side on 6 + 4 + 4 threads: the
 top's function checks, the partitions' function and early checks, and the
 queue scheduler's flow through global placement with its early check. From
-an empty folder a CI run took 21 min 31 s on commit 88cdee9 (12 passed,
+an empty folder a CI run took 24 min 17 s on commit fe11366 (12 passed,
 0 failed), in a fresh clone with an empty HOME while a partition's detailed
-route used four other cores; on commit d8d6659 it took 11 min 16 s.
+route used eight other cores (record r25); on commit d8d6659 it took
+11 min 16 s.
 
 The hand-off checks that the top's GDS holds both partitions' cells, and
 writes each mode's SDC with write_sdc from the level's constraints on its

@@ -133,13 +133,37 @@ The top's flow from synthesis on the partitions' views of runs 82 and 83
 (``make -j 4 -k signoff-levels``, above). After the clock-tree stage
 setup +124.2 ps and hold +8.9 ps in the flow (1,374 hold buffers); after
 global routing no overflow, setup +103.6 ps and hold +9.2 ps (506 more
-hold buffers); detailed route from 10:09, with 8,842 violations after its
-first pass (run 81: 9,158). It was in detailed route
-at landing, so it has no final stage, no sign-off run and no figure here
-yet; make scan, make checks at the top, make maps, make bist-gl, make
-flat, their bad cases and make handoff wait for it.
+hold buffers). Detailed route: 8,842 violations after its first pass (run
+81: 9,158), 0 at the end, 55 minutes on 8 threads. On the extracted routes
+eco_vt.tcl swapped one driver for slew (setup +140.4 ps, hold -26.3 ps in
+the script's view), eco_skew.tcl moved 18 chain buffers (setup +167.7 ps),
+and eco_hold.tcl added 75 hold buffers and routed 150 nets again, clean
+(run 81: 34 chain buffers, 170 hold buffers, 340 nets). 13,533 cells at the
+top. MD5 of 6_final.odb 43371118..., of 6_final.gds 46c62659....
 
-Open at the end of this record: the top on fe11366 (run 85 to GDS and its
-sign-off run), then make flat, make bist-gl, make scan, make checks, make
-maps, their bad cases and make handoff on it; a make signoff from an empty
-build folder on a commit of release 1.0.1.
+.. image:: mcs_top_routed_run85.png
+
+Its sign-off run (``--record``, 8 jobs) passed lock, size, structure,
+design, equiv, crossings, grid, bench (16 of 16), parasitics, electrical,
+placement, slack (45 of 45), corners, rtl, exceptions, clocks (24 of 24),
+constrained, power, sdc, coverage, macros, gatesim (24 of 24), routing,
+mutants, ir and lvs. signoff's timing reports of that run give setup
++0.1678 ns at SS (func and bist) and hold +0.0097 ns at FF; its IR run
+0.93% on VDD and 9.10 mV (1.30%) on VSS. It was stopped at landing in drc,
+about 70 of its windows done 40 minutes in, so drc, levels, goals and
+record did not run: it wrote no report.json, runs/signoff.csv holds no
+figure of it, and the top is not signed off on fe11366.
+
+Own checks on run 85's netlists, each run on its own: make scan PASS (20,
+16 and 104 chains; 31,312 of 31,312 scan flops at the top, the longest
+332), make scan-bad PASS, make checks PASS (channels 10.01 um at most,
+SLVT 4.6% at the top, 104 chains of at most 286 flops, every case of
+tests/cases failing its check), make maps PASS (10 macros). make bist-gl
+was stopped at landing while Verilator built its RTL model; make flat,
+flat-bad and bist-gl-bad, which follow the top's whole sign-off run, and
+make handoff did not run.
+
+Open at the end of this record: the top's drc, levels, goals and record
+on run 85 (a sign-off run of the top alone, about two hours at 8 jobs);
+make flat, make bist-gl, their bad cases and make handoff on it; a make
+signoff from an empty build folder on a commit of release 1.0.1.

@@ -102,5 +102,5 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 82  mcs_qsched   gated leaves split, GDS  +0.010   0.000    +0.0001   0        0   14,172 um2                   r25
 83  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r25
 84  mcs_qsched   make signoff, PASS       +0.008   0.000    +0.0073   0        0   14,172 um2, 51.74%           r25
-85  mcs_top      global route; routing    +0.104   0.000    +0.0092   0        \-  700.24 x 135.6 um            r25
+85  mcs_top      sign-off stopped in drc  +0.168   0.000    +0.0097   0        \-  700.24 x 135.6 um            r25
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

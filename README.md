@@ -8,12 +8,12 @@ ASAP7 at 900 MHz from two hardened partitions, mcs_frontend (once) and
 mcs_qsched (four times), and the top mcs_top, with ten SRAMs, memory BIST and
 full scan.
 
-![Routed top level with its five partitions, run 81](runs/mcs_top_routed_run81.png)
+![Routed top level with its five partitions, run 85](runs/mcs_top_routed_run85.png)
 
 **Status: release 1.0.1 is not released. On commit fe11366 both
-partitions sign off (runs 83 and 84); the top has no sign-off run on them
-yet.** Commits 0562ad0 and 54d2932 mend three faults found at the ports
-and in the clock crossings (record r23): QSTATUS bit 7 (all banks closed)
+partitions sign off (runs 83 and 84); the top's sign-off run on them was
+stopped in drc (run 85).** Commits 0562ad0 and 54d2932 mend three faults
+found at the ports and in the clock crossings (record r23): QSTATUS bit 7 (all banks closed)
 now reads the bank machines, CTRL.START stays set until a core reset, and
 the ring bridge keeps a raised acknowledge and its response through a core
 reset until the request falls. Commit 844794c keeps the ring node's
@@ -27,20 +27,24 @@ clock-tree stage, which takes its worst register clock-pin slew at TT from
 - mcs_qsched: SIGNOFF PASS (run 84, record r25), on a new layout from the
   clock-tree stage (run 82); gatesim 24 of 24, clock-pin slew 36.3 ps at
   TT (at most 60 ps).
-- mcs_top: being built from synthesis on those two partitions (run 85),
-  in detailed route at landing; no sign-off run of it on fe11366. The
-  last top that signed off is run 45 (commit 72ddd51), and the top's
-  run 81 on the queue scheduler of run 72 was stopped in drc (record
-  r24).
-- Own checks on fe11366: make checks-level and checks-level-bad of
-  flow/checks.mk on both partitions pass (utilization 51.74% and 53.41%,
-  SLVT 8.0% and 5.8%, chains of at most 299 and 332 flops); CI ran make
-  xcheck, make proofs and make proofs-bad (12 passed, 0 failed), and
-  make model passes. make scan, make checks at the top, make maps, make
-  flat, make bist-gl and their bad cases need the top's final netlist or
-  sign-off run and were not run on fe11366 (record r25).
-- What still moves with the build: the worst setup paths of the top are
-  fabric write-data inputs, whose hold cells number two or three. The
+- mcs_top: built from synthesis on those two partitions to GDS (run 85).
+  Its sign-off run passed every check that finished (slack 45 of 45,
+  clocks, gatesim 24 of 24, lvs, routing, ir, mutants and 19 more; setup
+  +0.168 ns, hold +0.0097 ns) and was stopped at landing in drc; drc,
+  levels, goals and record did not run, so the top is not signed off on
+  fe11366 (record r25). The last top that signed off is run 45 (commit
+  72ddd51).
+- Own checks on fe11366: make model, make scan, make scan-bad, make checks
+  (utilization 51.74% and 53.41%, channels 10.01 um at most, SLVT 8.0%,
+  5.8% and 4.6%, chains of at most 299, 332 and 286 flops) and make maps
+  pass; CI ran make xcheck, make proofs and make proofs-bad (12 passed,
+  0 failed). make bist-gl was stopped at landing in its build; make flat,
+  flat-bad and bist-gl-bad, which follow the top's whole sign-off run, and
+  make handoff did not run (record r25).
+- What still moves with the build: in run 85 the top's worst setup paths
+  are u_regs/bist_start into u_qsched3 and u_qsched2 (+0.168 and
+  +0.174 ns at SS) and fabric write-data inputs (+0.174 ns), whose hold
+  cells number two or three. The
   flow's extra 20 ps of minimum input delay on the fabric inputs puts
   their hold need (57 to 72 ps in the flow's view) on the step between two
   and three cells (record r22, run 70). That has not been changed.
@@ -54,9 +58,10 @@ at registers beside their loads: each pair allocator keeps copies of
 CTRL.EFFICIENCY (1268408) and of the slot parity (4a0eee0), the register
 block registers the partitions' BIST flags (4a0eee0), and each partition
 reads its own copy of CTRL.BIST_MODE (3418b91); specification sections 2.4
-and 5 say when each takes effect. No path into or out of a partition is
-among the top's five worst setup paths any more; they are set by the
-fabric's input ports and their hold cells (d8d6659 and the item above).
+and 5 say when each takes effect. In run 85 two of the top's five worst
+setup paths run from u_regs/bist_start into a partition (+0.168 and
++0.174 ns), and the other three from the fabric's input ports through
+their hold cells (d8d6659 and the item above).
 
 ## Releases
 
@@ -65,15 +70,14 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: on fe11366 the front end and the queue scheduler signed off (runs 83 and 84, record r25) and the top has no sign-off run; before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23 and the assertion of 844794c, the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
+| 1.0.1 | not released | none: on fe11366 the front end and the queue scheduler signed off (runs 83 and 84, record r25) and the top's sign-off run was stopped in drc (run 85); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23 and the assertion of 844794c, the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
 
-Open: the top on fe11366 (run 85 to GDS, then its sign-off run), so no
+Open: the top's drc, levels, goals and record on fe11366 (run 85), so no
 level set has passed together since runs 43 to 45, and no make signoff
 from an empty build folder has passed on a commit of release 1.0.1. make
-scan, make checks, make maps, make flat, make bist-gl, their bad cases and
-make handoff have not run on fe11366 with the top. The
-fabric write-data inputs carry two or three hold cells depending on the
-build (record r22). The files
+flat, make bist-gl, their bad cases and make handoff have not run on
+fe11366. The fabric write-data inputs carry two or three hold cells
+depending on the build (record r22). The files
 flow/mcs_qsched/tree_first.orient and tree_second.orient give the two
 clock-tree databases of the queue scheduler's placement at 520ee74 and
 earlier; the mended RTL gives another placement, so they no longer apply,
@@ -92,8 +96,8 @@ with the run that gave it (runs/runs.rst). The partitions' figures are
 those of runs 83 (mcs_frontend) and 84 (mcs_qsched) on commit fe11366,
 which signed off; the top's, the flat timing's and the figures that need
 the whole chip are still those of runs 43 to 45 on commit 72ddd51, the last
-build that signed off at every level, since the top has no sign-off run on
-fe11366 (run 85 was being built at landing). SS is 0.63 V and 100 C with 5%
+build that signed off at every level, since the top's sign-off run on
+fe11366 (run 85) did not finish. SS is 0.63 V and 100 C with 5%
 OCV and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
 sign-off run are signoff's, on extracted parasitics.
 

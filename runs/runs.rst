@@ -103,4 +103,7 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 83  mcs_frontend make signoff, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r25
 84  mcs_qsched   make signoff, PASS       +0.008   0.000    +0.0073   0        0   14,172 um2, 51.74%           r25
 85  mcs_top      sign-off stopped in drc  +0.168   0.000    +0.0097   0        \-  700.24 x 135.6 um            r25
+86  mcs_frontend empty folder, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r26
+87  mcs_qsched   empty folder, PASS       +0.008   0.000    +0.0073   0        0   14,172 um2, 51.74%           r26
+88  mcs_top      empty folder, hold ECO   \-       \-       \-        0        \-  700.24 x 135.6 um            r26
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

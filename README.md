@@ -10,58 +10,36 @@ full scan.
 
 ![Routed top level with its five partitions, run 85](runs/mcs_top_routed_run85.png)
 
-**Status: release 1.0.1 is not released. On commit fe11366 both
-partitions sign off (runs 83 and 84); the top's sign-off run on them was
-stopped in drc (run 85).** Commits 0562ad0 and 54d2932 mend three faults
-found at the ports and in the clock crossings (record r23): QSTATUS bit 7 (all banks closed)
-now reads the bank machines, CTRL.START stays set until a core reset, and
-the ring bridge keeps a raised acknowledge and its response through a core
-reset until the request falls. Commit 844794c keeps the ring node's
-assertion on that response quiet until the first ring reset has acted, so
-that gate-level runs from random starts pass (record r24). Commit fe11366
-splits the queue entries' gated clock leaves in the queue scheduler's
-clock-tree stage, which takes its worst register clock-pin slew at TT from
-64.1 ps to 36.3 ps (record r25).
+**Status: release 1.0.1 is not released. On commit fe11366 both partitions sign off, built again from an empty build folder (runs 86 and 87, record r26); the top's build on them (run 88) had not reached its sign-off run at this commit.**
 
-- mcs_frontend: SIGNOFF PASS (run 83, record r25), gatesim 24 of 24.
-- mcs_qsched: SIGNOFF PASS (run 84, record r25), on a new layout from the
-  clock-tree stage (run 82); gatesim 24 of 24, clock-pin slew 36.3 ps at
-  TT (at most 60 ps).
-- mcs_top: built from synthesis on those two partitions to GDS (run 85).
-  Its sign-off run passed every check that finished (slack 45 of 45,
-  clocks, gatesim 24 of 24, lvs, routing, ir, mutants and 19 more; setup
-  +0.168 ns, hold +0.0097 ns) and was stopped at landing in drc; drc,
-  levels, goals and record did not run, so the top is not signed off on
-  fe11366 (record r25). The last top that signed off is run 45 (commit
-  72ddd51).
-- Own checks on fe11366: make model, make scan, make scan-bad, make checks
-  (utilization 51.74% and 53.41%, channels 10.01 um at most, SLVT 8.0%,
-  5.8% and 4.6%, chains of at most 299, 332 and 286 flops) and make maps
-  pass; CI ran make xcheck, make proofs and make proofs-bad (12 passed,
-  0 failed). make bist-gl was stopped at landing in its build; make flat,
-  flat-bad and bist-gl-bad, which follow the top's whole sign-off run, and
-  make handoff did not run (record r25).
-- What still moves with the build: in run 85 the top's worst setup paths
-  are u_regs/bist_start into u_qsched3 and u_qsched2 (+0.168 and
-  +0.174 ns at SS) and fabric write-data inputs (+0.174 ns), whose hold
-  cells number two or three. The
-  flow's extra 20 ps of minimum input delay on the fabric inputs puts
-  their hold need (57 to 72 ps in the flow's view) on the step between two
-  and three cells (record r22, run 70). That has not been changed.
+The design files are those of commit fe11366. Against release 1.0 they
+mend three faults at the ports and in the clock crossings: QSTATUS bit 7
+(all banks closed) reads the bank machines, CTRL.START stays set until a
+core reset, and the ring bridge holds a raised acknowledge and its response
+through a core reset until the request falls (specification, section 4.6).
+The queue scheduler's clock-tree stage splits the queue entries' gated
+clock leaves (specification, section 8.1).
 
-What changed (records r20 to r22): the queue scheduler's clock-tree stage
-writes one of two databases from one placement, picked by the size of the
-process's environment through the detailed placer's mirroring step, which
-the flow cannot set; `MCS_TREE_ORIENT_mcs_qsched` builds either on purpose.
-The top's paths that crossed the die and moved with that database now end
-at registers beside their loads: each pair allocator keeps copies of
-CTRL.EFFICIENCY (1268408) and of the slot parity (4a0eee0), the register
-block registers the partitions' BIST flags (4a0eee0), and each partition
-reads its own copy of CTRL.BIST_MODE (3418b91); specification sections 2.4
-and 5 say when each takes effect. In run 85 two of the top's five worst
-setup paths run from u_regs/bist_start into a partition (+0.168 and
-+0.174 ns), and the other three from the fabric's input ports through
-their hold cells (d8d6659 and the item above).
+- mcs_frontend: SIGNOFF PASS (run 86, record r26), gatesim 24 of 24.
+- mcs_qsched: SIGNOFF PASS (run 87, record r26), gatesim 24 of 24,
+  clock-pin slew 36.3 ps at TT (at most 60 ps).
+- mcs_top: built from synthesis on those partitions (run 88); every figure of its
+  flow through its hold ECO equals run 85's. Its GDS and its sign-off run
+  are not in this commit. The last top that signed off is run 45 (commit
+  72ddd51), which holds neither the ring bridge's nor CTRL.START's mend.
+- Own checks on runs 86 to 88: make xcheck, make proofs, make proofs-bad and make
+  model pass; for both partitions the target checks with their bad cases,
+  make scan-qsched, make scan-frontend and make scan-bad pass. make checks
+  and make scan on the top, make maps, make flat, make bist-gl, their bad
+  cases and make handoff have not run on them.
+- What still moves with the build: in run 85, whose flow run 88
+  repeats, the top's worst setup paths are u_regs/bist_start into
+  u_qsched3 and u_qsched2 (+0.168 and +0.174 ns at SS) and fabric
+  write-data inputs (+0.174 ns). The fabric inputs' hold
+  need in the flow's view (57 to 72 ps, with its extra 20 ps of minimum
+  input delay) lies on the step between two and three hold cells (record
+  r22), so a change of their placement can add a third cell to a
+  write-data input and lower its setup slack.
 
 ## Releases
 
@@ -70,13 +48,13 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none: on fe11366 the front end and the queue scheduler signed off (runs 83 and 84, record r25) and the top's sign-off run was stopped in drc (run 85); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the three mends of record r23 and the assertion of 844794c, the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
+| 1.0.1 | not released | none yet: on fe11366 both partitions signed off from an empty build folder (runs 86 and 87, record r26) and the top was being built on them (run 88); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the mends of QSTATUS bit 7, CTRL.START and the ring response under a core reset (0562ad0, 54d2932) and the ring node's assertion (844794c), the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
 
-Open: the top's drc, levels, goals and record on fe11366 (run 85), so no
-level set has passed together since runs 43 to 45, and no make signoff
-from an empty build folder has passed on a commit of release 1.0.1. make
-flat, make bist-gl, their bad cases and make handoff have not run on
-fe11366. The fabric write-data inputs carry two or three hold cells
+Open: the top's GDS and sign-off run on fe11366 (run 88), so no level set
+has passed together since runs 43 to 45, and no make signoff from an empty
+build folder has passed on a commit of release 1.0.1. make checks and make
+scan on the top, make maps, make flat, make bist-gl, their bad cases and
+make handoff have not run on runs 86 to 88. The fabric write-data inputs carry two or three hold cells
 depending on the build (record r22). The files
 flow/mcs_qsched/tree_first.orient and tree_second.orient give the two
 clock-tree databases of the queue scheduler's placement at 520ee74 and
@@ -93,32 +71,32 @@ that signoff advises.
 
 The table gives each target of the requirements against the figure measured,
 with the run that gave it (runs/runs.rst). The partitions' figures are
-those of runs 83 (mcs_frontend) and 84 (mcs_qsched) on commit fe11366,
-which signed off; the top's, the flat timing's and the figures that need
-the whole chip are still those of runs 43 to 45 on commit 72ddd51, the last
-build that signed off at every level, since the top's sign-off run on
-fe11366 (run 85) did not finish. SS is 0.63 V and 100 C with 5%
-OCV and 30 ps of setup uncertainty, FF the fast corner. Figures of a whole
-sign-off run are signoff's, on extracted parasitics.
+those of runs 86 (mcs_frontend) and 87 (mcs_qsched) on commit fe11366,
+which signed off and equal those of runs 83 and 84; the top's, the flat
+timing's and the figures that need the whole chip are still those of runs
+43 to 45 on commit 72ddd51, the last build that signed off at every level.
+SS is 0.63 V and 100 C with 5% OCV and 30 ps of setup uncertainty, FF the
+fast corner. Figures of a whole sign-off run are signoff's, on extracted
+parasitics.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.0077 ns, mcs_frontend +0.165 ns; mcs_top +0.145 ns and flat +0.045 ns on runs 43 to 45 | 84, 83; 45 and make flat on 43 to 45 | met |
-| Hold at FF | >= 0 | mcs_qsched +0.0073 ns, mcs_frontend +0.0065 ns; mcs_top +0.0093 ns, flat +0.0053 ns on a scan link inside each mcs_qsched and +0.0089 ns across the boundaries, on runs 43 to 45 | 84, 83; 45 and make flat on 43 to 45 | met |
-| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 23.1 ps, mcs_frontend 17.7 ps; mcs_top 25.7 ps | 84, 83; 45 | met |
-| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 83 and 84 (and 43 to 45) | met |
-| BIST length | at most 10,000 cycles | 5,126 in the bench (runs 83 and 84); on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone, 5,126 on runs 43 to 45 | 83, 84; make bist-gl on 43 to 45 | met |
-| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.74%, 53.41% (signoff) | 84, 83 | met within 1 point |
+| Core clock, setup at SS | 1.111 ns, WNS >= 0 | mcs_qsched +0.0077 ns, mcs_frontend +0.165 ns; mcs_top +0.145 ns and flat +0.045 ns on runs 43 to 45 | 87, 86; 45 and make flat on 43 to 45 | met |
+| Hold at FF | >= 0 | mcs_qsched +0.0073 ns, mcs_frontend +0.0065 ns; mcs_top +0.0093 ns, flat +0.0053 ns on a scan link inside each mcs_qsched and +0.0089 ns across the boundaries, on runs 43 to 45 | 87, 86; 45 and make flat on 43 to 45 | met |
+| Register skew at ports | 5% of the period, 55.6 ps | mcs_qsched 23.1 ps, mcs_frontend 17.7 ps; mcs_top 25.7 ps | 87, 86; 45 | met |
+| Throughput on row hits | 1,000 reads per 1,000 cycles | 1,000 | bench workload run, runs 86 and 87 (and 43 to 45) | met |
+| BIST length | at most 10,000 cycles | 5,126 in the bench (runs 86 and 87); on the final netlists of all levels together, where a stuck bit in each partition fails its macro alone, 5,126 on runs 43 to 45 | 86, 87; make bist-gl on 43 to 45 | met |
+| Utilization | 52% mcs_qsched, 53% mcs_frontend | 51.74%, 53.41% (signoff) | 87, 86 | met within 1 point |
 | Channels between partitions | at most 12 um | 10.01 um widest | make checks on 45 | met |
-| SLVT share | at most 35% of cells | 8.0% mcs_qsched, 5.8% mcs_frontend (runs 84 and 83); 5.8% mcs_top (run 45) | checks-level on 84, 83; make checks on 45 | met |
-| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by the target checks | 84, 83; 45 | met |
-| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched, run 84), 16 of at most 332 (mcs_frontend, run 83); at the top (runs 43 to 45) 104 of at most 282, all 31,280 flops on a chain, only the 452 clock-gate latches off | checks-level on 84, 83; make scan and make checks on 43 to 45 | met |
-| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%; mcs_top VDD 0.93% and VSS 1.30%, at most 2.17% top and partition together (VSS at u_qsched3) on run 45 | 84, 83; 45 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top, run 45); the three survivors of the draws proved equal in behaviour by make proofs | 84, 83; 45 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | 84, 83; 45 | met |
+| SLVT share | at most 35% of cells | 8.0% mcs_qsched, 5.8% mcs_frontend (runs 87 and 86); 5.8% mcs_top (run 45) | checks-level on 87, 86; make checks on 45 | met |
+| Routing layers and DRC | partitions M1 to M6, top M1 to M7, M8 and M9 power; clean GDS | no routing violation and no DRC marker outside the stock rules at any level; layers held by the target checks | 87, 86; 45 | met |
+| Scan chains | at most 400 flops, none across a partition | 20 of at most 299 (mcs_qsched, run 87), 16 of at most 332 (mcs_frontend, run 86); at the top (runs 43 to 45) 104 of at most 282, all 31,280 flops on a chain, only the 452 clock-gate latches off | checks-level on 87, 86; make scan and make checks on 43 to 45 | met |
+| Static IR drop | 3% per rail, 2% top and 1% each partition | mcs_qsched 0.89%, mcs_frontend 0.39%; mcs_top VDD 0.93% and VSS 1.30%, at most 2.17% top and partition together (VSS at u_qsched3) on run 45 | 87, 86; 45 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 100% (mcs_qsched), 100% and 95% (mcs_frontend), 96.7% and 100% (mcs_top, run 45); the three survivors of the draws proved equal in behaviour by make proofs | 87, 86; 45 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | 87, 86; 45 | met |
 | Queue depth | 48 to 64 | 48 | r01 | set |
 | Outline | about 5:1 | 700.24 x 135.6 um, 5.16 to 1 (specification, section 7.1) | 45 | met |
-| Placed cells | about 117,000 | 36,697 per mcs_qsched (run 84) and 23,670 mcs_frontend (run 83); 182,674 in all on runs 43 to 45 (4 x 36,426 mcs_qsched, 13,300 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 84, 83; 43 to 45 | plan corrected |
+| Placed cells | about 117,000 | 36,697 per mcs_qsched (run 87) and 23,670 mcs_frontend (run 86); 182,674 in all on runs 43 to 45 (4 x 36,426 mcs_qsched, 13,300 at the top); the plan's size is corrected in the specification, section 1.1, with the cells of each level by unit | 87, 86; 43 to 45 | plan corrected |
 
 The run records under runs/ give the causes and fixes behind each figure.
 

@@ -100,10 +100,20 @@ more hold buffers); detailed route 8,842 violations after its first pass,
 eco_vt.tcl swapped one driver for slew, eco_skew.tcl moved 18 chain
 buffers, and eco_hold.tcl added 75 hold buffers and routed 150 nets again.
 
-At this record's first landing (03:10) eco_hold.tcl's route of those nets
-was running, so run 88 had no GDS and no sign-off run yet.
+At landing (03:10) eco_hold.tcl's detailed route of those nets was in
+its second pass, 70% through (8 threads); it was stopped there, so run 88
+has no GDS and no sign-off run, and the top is not signed off on fe11366.
 
-Open at this landing: the top's GDS and sign-off run (run 88); make checks
-and make scan on the top, make maps, make flat, make bist-gl, their bad
-cases and make handoff on runs 86 to 88; a single ``make signoff`` from an
+Times of this record, for planning a build from an empty folder on this
+machine: the front end's flow 50 min; the queue scheduler's 3 h 8 min, of
+which its detailed route 2 h 35 min; the top's flow through global route
+about 40 min on 8 threads, its detailed route 39 min on 14 threads, and its
+final stage over 30 min before it was stopped; the partitions' sign-off runs 45 and 58 min on 3
+jobs each. With the top's sign-off run (about two hours on 8 jobs, record
+r25) after them, the chain from an empty folder to the top's verdict is
+longer than six hours.
+
+Open at the end of this record: the top's GDS and sign-off run on fe11366;
+make checks and make scan on the top, make maps, make flat, make bist-gl,
+their bad cases and make handoff on them; a single ``make signoff`` from an
 empty build folder on a commit of release 1.0.1.

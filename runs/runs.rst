@@ -105,5 +105,5 @@ Run Level        Stage reached            WNS (ns) TNS (ns) Hold (ns) Overflow D
 85  mcs_top      sign-off stopped in drc  +0.168   0.000    +0.0097   0        \-  700.24 x 135.6 um            r25
 86  mcs_frontend empty folder, PASS       +0.165   0.000    +0.0065   0        0   8,922 um2, 53.41%            r26
 87  mcs_qsched   empty folder, PASS       +0.008   0.000    +0.0073   0        0   14,172 um2, 51.74%           r26
-88  mcs_top      empty folder, hold ECO   \-       \-       \-        0        \-  700.24 x 135.6 um            r26
+88  mcs_top      hold ECO route, stopped  \-       \-       \-        0        \-  700.24 x 135.6 um            r26
 === ============ ======================== ======== ======== ========= ======== === ============================ ======

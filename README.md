@@ -10,7 +10,7 @@ full scan.
 
 ![Routed top level with its five partitions, run 85](runs/mcs_top_routed_run85.png)
 
-**Status: release 1.0.1 is not released. On commit fe11366 both partitions sign off, built again from an empty build folder (runs 86 and 87, record r26); the top's build on them (run 88) had not reached its sign-off run at this commit.**
+**Status: release 1.0.1 is not released. On commit fe11366 both partitions sign off, built again from an empty build folder (runs 86 and 87, record r26); the top's build on them (run 88) was stopped in its final stage, so the top is not signed off on fe11366.**
 
 The design files are those of commit fe11366. Against release 1.0 they
 mend three faults at the ports and in the clock crossings: QSTATUS bit 7
@@ -24,10 +24,10 @@ clock leaves (specification, section 8.1).
 - mcs_qsched: SIGNOFF PASS (run 87, record r26), gatesim 24 of 24,
   clock-pin slew 36.3 ps at TT (at most 60 ps).
 - mcs_top: built from synthesis on those partitions (run 88); every figure of its
-  flow through its hold ECO equals run 85's. Its GDS and its sign-off run
-  are not in this commit. The last top that signed off is run 45 (commit
+  flow through its hold ECO equals run 85's. It was stopped in the hold
+  ECO's route, so it has no GDS and no sign-off run. The last top that signed off is run 45 (commit
   72ddd51), which holds neither the ring bridge's nor CTRL.START's mend.
-- Own checks on runs 86 to 88: make xcheck, make proofs, make proofs-bad and make
+- Own checks on runs 86 and 87: make xcheck, make proofs, make proofs-bad and make
   model pass; for both partitions the target checks with their bad cases,
   make scan-qsched, make scan-frontend and make scan-bad pass. make checks
   and make scan on the top, make maps, make flat, make bist-gl, their bad
@@ -48,7 +48,7 @@ No release tag is kept in the repository: a release is named by its commit.
 | Release | Commit | Runs that signed it off | Date | What changed |
 |---|---|---|---|---|
 | 1.0 | cc3a6a9 (design files of 0416946) | 31 to 33 (record r17); a second clean build of it (runs 34 to 36, record r18) failed at the top on hold and on the setup record | 2026-12-22 | first release |
-| 1.0.1 | not released | none yet: on fe11366 both partitions signed off from an empty build folder (runs 86 and 87, record r26) and the top was being built on them (run 88); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the mends of QSTATUS bit 7, CTRL.START and the ring response under a core reset (0562ad0, 54d2932) and the ring node's assertion (844794c), the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
+| 1.0.1 | not released | none yet: on fe11366 both partitions signed off from an empty build folder (runs 86 and 87, record r26) and the top's build on them was stopped before its GDS (run 88); before the mends, d8d6659 passed at the top on the second tree database only (run 66, record r22) | | candidate: the mends of QSTATUS bit 7, CTRL.START and the ring response under a core reset (0562ad0, 54d2932) and the ring node's assertion (844794c), the queue scheduler's split gated clock leaves (fe11366), register stages on the top's die-crossing paths (1268408, 4a0eee0, 3418b91), hold cells of the handshake registers (d8d6659), tree stage on one thread (72ddd51), the top's hold ECO |
 
 Open: the top's GDS and sign-off run on fe11366 (run 88), so no level set
 has passed together since runs 43 to 45, and no make signoff from an empty
